@@ -529,9 +529,10 @@ module tsu_bank
   logic [C_PAYLOAD_W-1:0]  c_payload;
   logic                    c_single;
   logic                    c_double;
-  logic [1:0]              c_history_valid;
-  logic [1:0][INDEX_W-1:0] c_history_index;
-  logic [1:0][DEPENDENCY_W-1:0] c_history_value;
+  logic [2:0]              c_history_valid;
+  logic [2:0][INDEX_W-1:0] c_history_index;
+  logic [2:0][DEPENDENCY_W-1:0] c_history_value;
+  logic                    c_hit_newest;
   logic                    c_hit_newer;
   logic                    c_hit_older;
   logic                    c_forwarded;
@@ -546,14 +547,18 @@ module tsu_bank
   assign decrement_take = decrement_valid & decrement_ready;
   assign c_read_address = cfg_access ? cfg_access_index : decrement_index;
 
-  // Same hazard as on I, but the hold-off compares the raw index with the decode
-  // stage's registered index, whether or not that stage writes, to keep the late
-  // error check off the read enable. The write it waits for is forwarded.
-  logic c_hold_off;
-  logic count_access_held;
-  logic count_decode_held;
+  // The write port is fed from registers one cycle after the decode stage, to
+  // keep the decode, decrement and encode out of the macro's input setup. A read
+  // that meets that write on the same edge is held off by comparing the raw index
+  // with the write stage's index, whether or not that stage writes, to keep the
+  // late error check off the read enable. The write it waits for is forwarded.
+  logic                count_write_valid;
+  logic [INDEX_W-1:0]  count_write_index;
+  logic                c_hold_off;
+  logic                count_access_held;
+  logic                count_decode_held;
 
-  assign c_hold_off = count_decode_valid & (count_decode_index == decrement_index);
+  assign c_hold_off = count_write_valid & (count_write_index == decrement_index);
   assign c_read_enable = cfg_c_read | (decrement_take & ~c_hold_off);
 
   always_ff @(posedge clk) begin
@@ -564,6 +569,8 @@ module tsu_bank
       count_decode_valid <= 1'b0;
       count_decode_index <= '0;
       count_decode_held <= 1'b0;
+      count_write_valid <= 1'b0;
+      count_write_index <= '0;
     end else begin
       count_access_valid <= decrement_take;
       count_access_index <= decrement_index;
@@ -571,6 +578,8 @@ module tsu_bank
       count_decode_valid <= count_access_valid;
       count_decode_index <= count_access_index;
       count_decode_held <= count_access_held;
+      count_write_valid <= count_decode_valid;
+      count_write_index <= count_decode_index;
     end
   end
 
@@ -585,15 +594,18 @@ module tsu_bank
 
   assign unused_c_reserved = c_payload[C_PAYLOAD_W-1:DEPENDENCY_W];
 
-  assign c_hit_newer = c_history_valid[0] & (c_history_index[0] == count_decode_index);
-  assign c_hit_older = c_history_valid[1] & (c_history_index[1] == count_decode_index);
-  assign c_forwarded = c_hit_newer | c_hit_older;
+  assign c_hit_newest = c_history_valid[0] & (c_history_index[0] == count_decode_index);
+  assign c_hit_newer = c_history_valid[1] & (c_history_index[1] == count_decode_index);
+  assign c_hit_older = c_history_valid[2] & (c_history_index[2] == count_decode_index);
+  assign c_forwarded = c_hit_newest | c_hit_newer | c_hit_older;
 
   always_comb begin
-    if (c_hit_newer) begin
+    if (c_hit_newest) begin
       c_value = c_history_value[0];
-    end else if (c_hit_older) begin
+    end else if (c_hit_newer) begin
       c_value = c_history_value[1];
+    end else if (c_hit_older) begin
+      c_value = c_history_value[2];
     end else begin
       c_value = c_payload[DEPENDENCY_W-1:0];
     end
@@ -614,9 +626,17 @@ module tsu_bank
     .word (c_write_code)
   );
 
-  assign c_write_enable = c_writeback | cfg_c_write;
-  assign c_write_address = cfg_access ? cfg_access_index : count_decode_index;
-  assign c_write_data = cfg_access ? cfg_wdata[C_CODE_W-1:0] : c_write_code;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c_write_enable <= 1'b0;
+      c_write_address <= '0;
+      c_write_data <= '0;
+    end else begin
+      c_write_enable <= c_writeback | cfg_c_write;
+      c_write_address <= cfg_access ? cfg_access_index : count_decode_index;
+      c_write_data <= cfg_access ? cfg_wdata[C_CODE_W-1:0] : c_write_code;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -624,9 +644,9 @@ module tsu_bank
       c_history_index <= '0;
       c_history_value <= '0;
     end else begin
-      c_history_valid <= {c_history_valid[0], c_writeback};
-      c_history_index <= {c_history_index[0], count_decode_index};
-      c_history_value <= {c_history_value[0], c_remaining};
+      c_history_valid <= {c_history_valid[1:0], c_writeback};
+      c_history_index <= {c_history_index[1:0], count_decode_index};
+      c_history_value <= {c_history_value[1:0], c_remaining};
     end
   end
 
