@@ -140,7 +140,7 @@ registers of each row load at the end of that row's cycle.
    * - 8
      - bank
      - C decode, forwarding, dependency decrement and zero test, C write-back
-       issued, credit request registered
+       registered, credit request registered
    * - 9
      - bank, queue
      - Credit grant, D address driven for the ready task
@@ -174,8 +174,10 @@ Counters and forwarding
 The I and C memories are two-port macros, read on port B and written on port A
 once each per cycle. A counter can be decremented again before its previous
 write-back reaches the array, so the decrement stage compares its index with
-every write-back still in flight, which is two for a read two cycles old, and
-takes the newest value. A forwarded operation ignores the raw word and its check
+every write-back still in flight and takes the newest value. On I that is two
+write-backs for a read two cycles old. On C the write port is driven from a
+register one cycle after the decode stage, so that the macro's input pins see
+only flop outputs, and three write-backs can be in flight. A forwarded operation ignores the raw word and its check
 result, and port B's read is held off when it would read the address that port
 A writes in the same cycle. The kit's simulation model returns the old word in
 that case, but silicon returns undefined data. Decrements of one counter one,
