@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import bisect
 import os
 import re
 import subprocess
@@ -31,19 +30,17 @@ class CheckError(Exception):
 
 
 def tokenize(text):
-    lines = [match.start() for match in re.finditer("\n", text)]
     tokens = []
     for match in TOKEN.finditer(text):
         kind = match.lastgroup
         if kind in ("space", "comment"):
             continue
-        line = bisect.bisect_left(lines, match.start()) + 1
         if kind == "escaped":
             body = match.group("escaped")
             value = body if SIMPLE_NAME.match(body) else "\\" + body
-            tokens.append(("name", value, line))
+            tokens.append(("name", value, match.start()))
         else:
-            tokens.append((kind, match.group(kind), line))
+            tokens.append((kind, match.group(kind), match.start()))
     return tokens
 
 
@@ -89,7 +86,9 @@ class Netlist:
         self.buses = {}
         self.instances = {}
         self.assigns = []
-        self.parse(tokenize(open(path).read()))
+        self.text = open(path).read()
+        self.parse(tokenize(self.text))
+        del self.text, self.tokens
 
     def parse(self, tokens):
         self.tokens = tokens
@@ -110,7 +109,8 @@ class Netlist:
             raise CheckError("%s holds no module" % self.path)
 
     def fail(self, what):
-        line = self.tokens[min(self.position, len(self.tokens) - 1)][2]
+        offset = self.tokens[min(self.position, len(self.tokens) - 1)][2] if self.tokens else 0
+        line = self.text.count("\n", 0, offset) + 1
         raise CheckError("%s:%d: unparsed netlist, %s" % (self.path, line, what))
 
     def peek(self):

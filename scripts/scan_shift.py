@@ -102,7 +102,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", help="gate-level Verilog, or an OpenROAD database (.odb)")
     parser.add_argument("--work", default="build/scan/shift")
-    parser.add_argument("--margin", type=int, default=300, help="cycles shifted beyond the longest chain")
+    parser.add_argument("--margin", type=int, default=128, help="cycles shifted beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()

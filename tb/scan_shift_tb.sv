@@ -65,6 +65,8 @@ module scan_shift_tb;
     $readmemb(pattern_file, pattern, 0, cycles - 1);
     output_handle = $fopen(output_file, "w");
 
+    // test mode bypasses the reset synchronizers, so either reset held low
+    // would clear the flops under shift
     clk = 1'b0;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
