@@ -473,6 +473,7 @@ def check(design):
             ring.append(flop)
     for chain in chains:
         chain["ring"] = sum(1 for flop in chain["members"] if flop in ring)
+    segment = None
     if not ring:
         problems.append("no scan flop is clocked from the ring clock mux")
     elif all(flop in placed for flop in ring):
@@ -483,6 +484,8 @@ def check(design):
         elif positions[-1] - positions[0] + 1 != len(positions):
             problems.append("the ring-domain flops are not contiguous in chain %d (positions %d to %d hold %d of them)"
                             % (holding[0], positions[0], positions[-1], len(positions)))
+        else:
+            segment = (holding[0], positions[0], positions[-1])
 
     # balance and chain ends
     lengths = [len(chain["members"]) for chain in chains]
@@ -493,7 +496,7 @@ def check(design):
             problems.append("chain %d ends on a first synchronizer stage, %s" % (index, display(chain["members"][-1])))
         if not chain["members"]:
             problems.append("chain %d holds no flop" % index)
-    return chains, flops, problems
+    return chains, flops, segment, problems
 
 
 def main():
@@ -504,7 +507,7 @@ def main():
 
     try:
         design = load(args.netlist, args.work)
-        chains, flops, problems = check(design)
+        chains, flops, segment, problems = check(design)
     except (CheckError, OSError) as error:
         print("ERROR: %s" % error)
         print("scan chains: could not run")
@@ -516,6 +519,8 @@ def main():
         print("%-6d %7d %5d %9s  %s" % (index, len(chain["members"]), chain["ring"], "yes" if chain["inverted"] else "no", last))
     lengths = [len(chain["members"]) for chain in chains]
     print("%d scan flops, chains of %d to %d" % (len(flops), min(lengths), max(lengths)))
+    if segment:
+        print("ring segment: chain %d, positions %d to %d" % segment)
     for problem in problems:
         print("FAIL: %s" % problem)
     if problems:
