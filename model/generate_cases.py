@@ -826,7 +826,7 @@ def case_secded():
     finish(graph)
 
     # double errors halt the scheduler and are recorded
-    def double(graph, kind, index, word, *bits, unsettled=()):
+    def double(graph, kind, index, word, *bits):
         begin(graph, (kind, index, flip(word, *bits)))
         script.inject(root)
         script.wait_dispatched(root, 1)
@@ -838,7 +838,7 @@ def case_secded():
         script.halted_check()
         script.flush()
         script.check_counts(graph.tasks)
-        script.check_words([word for word in graph_words(graph, (KIND_C, KIND_I)) if word not in unsettled])
+        script.check_words(graph_words(graph, (KIND_C, KIND_I)))
         script.clear_errors()
         script.halted_check()
 
@@ -855,15 +855,14 @@ def case_secded():
         double(rooted, KIND_I, root, encode(KIND_I, 1), 3, 14)
 
     # A list whose first four slots span two words, with the error in the
-    # second. Whether the slot in the clean word still takes its decrement is
-    # left open, so that count is not compared.
+    # second. The whole group is dropped, so the slot in the clean word keeps
+    # its count too.
     spanning, root, tasks, joined = secded_graph(blocked=True, first_slot=19)
-    double(spanning, KIND_S, 5, encode(KIND_S, graph_word(spanning, 5)), 30, 44, unsettled=[(KIND_C, tasks[0])])
+    double(spanning, KIND_S, 5, encode(KIND_S, graph_word(spanning, 5)), 30, 44)
 
     # A double error in a descriptor, found by a completion from a core that
-    # holds an instance, in each bank. The completed task's successors keep
-    # their counts. Its own instance count may or may not be written back, so
-    # it is not compared.
+    # holds an instance, in each bank. The completion still takes its instance
+    # count to zero, and the successors keep their counts.
     for bank in range(4):
         script.next_phase()
         pair = Graph()
@@ -884,7 +883,7 @@ def case_secded():
         script.check_reg(REG_UNDERFLOW)
         script.check_reg(REG_DISCARDED)
         script.check_reg(REG_LOAD)
-        script.check_words([word for word in graph_words(pair, (KIND_C, KIND_I)) if word != (KIND_I, named)])
+        script.check_words(graph_words(pair, (KIND_C, KIND_I)))
         script.clear_errors()
         script.halted_check()
 

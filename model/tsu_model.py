@@ -291,6 +291,23 @@ class Scheduler:
             self.sbe_count = min(self.sbe_count + 1, 0xFFFF)
         return payload
 
+    def read_together(self, words):
+        """Payloads of words that one unit decodes in one cycle, None for each with a double-bit
+        error. The unit counts one corrected word between them, and records the first error."""
+        payloads = []
+        corrected = False
+        for kind, index in words:
+            word = self.memory[kind].get(index)
+            assert word is not None, f"run-time read of unloaded word kind {kind} index {index}"
+            payload, single, double = decode(kind, word)
+            corrected |= single
+            if double:
+                self.double_error(kind, index)
+            payloads.append(None if double else payload)
+        if corrected:
+            self.sbe_count = min(self.sbe_count + 1, 0xFFFF)
+        return payloads
+
     def double_error(self, kind, index):
         if not self.dbe_halt:
             self.dbe_record = (1 << 31) | (kind << 12) | (index & 0x7FF)
@@ -315,38 +332,33 @@ class Scheduler:
         if not self.running:
             self.discarded = min(self.discarded + 1, 0xFFFF)
             return []
-        outstanding = self.read(KIND_I, task)
+        outstanding, payload = self.read_together([(KIND_I, task), (KIND_D, task)])
         if outstanding is None:
             return []
-        fields = self.descriptor(task)
-        if fields is None:
+        self.store(KIND_I, task, encode(KIND_I, max(outstanding - 1, 0)))
+        if outstanding != 1 or payload is None:
             return []
-        if outstanding == 0:
-            self.store(KIND_I, task, encode(KIND_I, 0))
-            return []
-        outstanding -= 1
-        self.store(KIND_I, task, encode(KIND_I, outstanding))
-        if outstanding:
-            return []
+        fields = descriptor_fields(payload)
         return self.walk(fields["first_slot"], fields["successors"])
 
     def walk(self, first_slot, count):
         """Decrements, four slots to a group. Tasks of one group that reach zero together are
         inserted banks 0 and 2 first, then banks 1 and 3, lower bank first in each pair."""
         made_ready = []
-        words = {}
-        for group in range(first_slot, first_slot + count, 4):
+        end = first_slot + count
+        for group in range(first_slot, end, 4):
+            slots = range(group, min(group + 4, end))
+            numbers = sorted({slot >> 2 for slot in slots})
+            words = self.read_together([(KIND_S, word) for word in numbers])
+            if None in words:
+                return made_ready
+            payloads = dict(zip(numbers, words))
             zero = []
-            for slot in range(group, min(group + 4, first_slot + count)):
-                word = slot >> 2
-                if word not in words:
-                    words[word] = self.read(KIND_S, word)
-                    if words[word] is None:
-                        return made_ready
-                successor = (words[word] >> (11 * (slot & 3))) & 0x7FF
+            for slot in slots:
+                successor = (payloads[slot >> 2] >> (11 * (slot & 3))) & 0x7FF
                 remaining = self.read(KIND_C, successor)
                 if remaining is None:
-                    return made_ready
+                    continue
                 if remaining == 0:
                     self.store(KIND_C, successor, encode(KIND_C, 0))
                     continue

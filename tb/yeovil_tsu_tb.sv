@@ -290,8 +290,14 @@ module yeovil_tsu_tb;
     for (int offset = 0; offset < count; offset++) begin
       slot = (first + offset) % 8192;
       word = slot >> 2;
-      if (shadow_s_bad[word]) begin
-        return;
+
+      // a double error in either word of a group drops the group and the rest of the list
+      if (offset % 4 == 0) begin
+        for (int ahead = offset; ahead < offset + 4 && ahead < count; ahead++) begin
+          if (shadow_s_bad[((first + ahead) % 8192) >> 2]) begin
+            return;
+          end
+        end
       end
       successor = int'((shadow_s[word] >> (11 * (slot % 4))) & 57'h7FF);
       if (shadow_c_bad[successor]) begin
@@ -334,14 +340,13 @@ module yeovil_tsu_tb;
       return;
     end
     completion_edge[task_id] = transfer_edge;
-    if (shadow_i_bad[task_id] || shadow_d_bad[task_id]) begin
+    if (shadow_i_bad[task_id] || shadow_i[task_id] == 0) begin
       return;
     end
-    if (shadow_i[task_id] == 0) begin
-      return;
-    end
+
+    // a double error in the descriptor still lets the count fall, but the list is not read
     shadow_i[task_id]--;
-    if (shadow_i[task_id] == 0) begin
+    if (shadow_i[task_id] == 0 && !shadow_d_bad[task_id]) begin
       walk_list(task_id);
     end
   endtask
