@@ -72,6 +72,7 @@
       "+test=secded +ring_ns=10",
       "+test=full_queue +ring_ns=10",
       "+test=park_order +ring_ns=10",
+      "+test=entries +ring_ns=10",
       "+test=lists +ring_ns=10",
       "+test=random +ring_ns=10"
     ]

@@ -761,6 +761,121 @@ def case_park_order():
     return script
 
 
+def bank_tasks(first, count, banks):
+    """The first count task IDs from first on that live in the given banks."""
+    tasks = []
+    task = first
+    while len(tasks) < count:
+        if task % 4 in banks:
+            tasks.append(task)
+        task += 1
+    return tasks
+
+
+def case_entries(depth=32):
+    """Port 0 writes the lowest free entry and port 1 the highest, so a queue filled
+    through one port, one injection at a time, puts that port's next entry at every
+    position. A partial drain in priority order then frees entries all over the queue,
+    and the other port refills them."""
+    script = Script(depth=depth)
+    graph = Graph()
+    fills = []
+    for phase, (first, second) in enumerate((((0, 1), (2, 3)), ((2, 3), (0, 1)))):
+        base = 200 + 200 * phase
+        partial = base
+        rest = base + 1
+        graph.add(partial, priority=0, instances=16, kernel=0x2000 + partial)
+        graph.add(rest, priority=0, instances=32, kernel=0x2000 + rest)
+        filled = bank_tasks(base + 4, 32, first)
+        holes = bank_tasks(base + 100, 16, second)
+        for index, task in enumerate(filled):
+            graph.add(task, priority=64 + (13 * index) % 32, kernel=task)
+        for index, task in enumerate(holes):
+            graph.add(task, priority=56 + (5 * index) % 16, kernel=task)
+        fills.append((partial, rest, filled, holes))
+
+    # A credit race. X and Y have one priority value and reach zero a cycle
+    # apart, X on port 1 and Y on port 0, while the queue is full. Dispatch
+    # resumes at a different cycle on each pass and then takes an entry every
+    # cycle, from sixteen tasks that go before X and Y, so X always finds a
+    # credit or a free entry no later than Y.
+    before_x, before_y = 601, 603
+    race_x, race_y = 606, 608
+    cores = 605
+    graph.add(before_x, priority=0, kernel=0x0601)
+    graph.add(before_y, priority=0, kernel=0x0603)
+    graph.add(race_x, priority=50, kernel=0x0606)
+    graph.add(race_y, priority=50, kernel=0x0608)
+    graph.add(cores, priority=1, instances=46, kernel=0x0605)
+    graph.link(before_x, 2000, [race_x])
+    graph.link(before_y, 2004, [race_y])
+    front = simple_tasks(graph, 620, 16, priority=10, kernel=0x0600)
+    back = simple_tasks(graph, 640, 18, priority=100, kernel=0x0600)
+    for index, task in enumerate(front + back):
+        graph.tasks[task].priority += index
+    script.load(graph)
+
+    for partial, rest, filled, holes in fills:
+        script.next_phase()
+        script.start()
+        script.hold(True)
+        script.inject(partial)
+        script.wait_dispatched(partial, 16)
+        script.inject(rest)
+        script.wait_dispatched(rest, 32)
+        for task in filled:
+            script.inject(task)
+        script.order_start()
+        script.release_task(partial)
+        script.wait_dispatched(partial, 16)
+        for task in holes:
+            script.inject(task)
+        script.hold(False)
+        script.wait_quiet()
+        script.order_check()
+        script.check_counts([partial, rest] + filled + holes)
+        script.stop()
+        script.halted_check()
+
+    # the passes resume dispatch from before X asks for its credit to after Y arrives
+    for delay in range(4, 13):
+        script.next_phase()
+
+        # counts that the previous pass used up
+        for kind, task, payload in ((KIND_I, before_x, 1), (KIND_I, before_y, 1), (KIND_C, race_x, 1), (KIND_C, race_y, 1)):
+            script.emit(OP_WRITE, memory_address(kind, task), payload)
+            script.model.store(kind, task, encode(kind, payload))
+        script.start()
+        script.hold(True)
+        script.inject(before_x)
+        script.inject(before_y)
+        script.inject(cores)
+        script.wait_dispatched(cores, 46)
+        for task in front + back[:16]:
+            script.inject(task)
+        script.order_start()
+        script.port_ready(False)
+        script.release_task(cores)
+        for task in back[16:]:
+            script.inject(task)
+        script.wait_cycles(80)
+        script.release_task(before_x)
+        script.release_task(before_y)
+        script.wait_cycles(delay)
+        script.port_ready(True)
+        script.hold(False)
+        script.wait_quiet()
+        script.order_check()
+        script.check_counts([before_x, before_y, race_x, race_y, cores] + front + back)
+        script.stop()
+        script.halted_check()
+    script.end()
+
+    for phase, order, popped in script.orders:
+        script.expect += order_records(phase, order, 0, exact_groups(order, popped))
+    return script
+
+
 def secded_graph(blocked=False, single_successor=False, first_slot=16, root=40):
     graph = Graph()
     tasks, joined = [32, 33, 34, 35], 48
@@ -1058,6 +1173,7 @@ def main():
         "latency": case_latency(),
         "lists": case_lists(),
         "park_order": case_park_order(),
+        "entries": case_entries(),
         "secded": case_secded(),
         "random": case_random(),
         "restart": case_restart(),
@@ -1065,6 +1181,11 @@ def main():
         "reset_ring": case_traffic(22, 48, 24, 200, steps=2),
         "mbist": case_traffic(23, 32, 24, 120),
     }
+
+    # the entries run fills the queue to 32 at most, so its orders hold at every depth
+    for depth in (48, 64):
+        deeper = [order for _, order, _ in case_entries(depth).orders]
+        assert deeper == [order for _, order, _ in cases["entries"].orders], f"depth {depth} changes the entries run"
 
     # the full-queue run is deterministic once the queue depth is known, so each depth gets its order
     reference = case_full_queue(48)

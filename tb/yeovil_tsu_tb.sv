@@ -2140,6 +2140,20 @@ module yeovil_tsu_tb;
     forget_registers();
   endtask
 
+  // Mutants that no run can catch, because no port ever shows them:
+  // - the link constant of the park buffer's last slot after a shift. That slot
+  //   is empty then, and a slot's link is written by the push that fills it and
+  //   read only while its bank bit is set.
+  // - bit 31 of ~last_free_q in the ready queue's second_last. last_free_q names
+  //   the highest free entry, so whenever entry 31 is free that bit is 0 already.
+  // - the reset of a bank's I write history. rst_n holds every source of an I
+  //   write in reset, so the history shifts empty in two edges, and rst_n lasts
+  //   at least three.
+  // - the command term of a bank's cfg_c_read stuck at 1, and its C read hold-off
+  //   compare stuck at 0. Both only add C reads whose data is never used, since
+  //   the decode stage forwards the write that a held-off read would meet, and
+  //   the kit's model returns the old word for a read of the word being written.
+
   // main sequence
   initial begin
     errors = 0;
