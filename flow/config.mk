@@ -75,6 +75,7 @@ export GRID_TAP_POSITIONS = 0.20 0.55 0.85
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_RESIZE_TCL = flow/hooks/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/hooks/test_nets.tcl
 export POST_DETAIL_PLACE_TCL = flow/hooks/placed_repair.tcl
 
