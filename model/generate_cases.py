@@ -963,6 +963,10 @@ def case_secded():
     alone, root, tasks, joined = secded_graph(single_successor=True)
     double(alone, KIND_C, tasks[0], encode(KIND_C, 1), 1, 30)
 
+    # only the damaged count loses its decrement, and the other three reach zero
+    graph, root, tasks, joined = secded_graph()
+    double(graph, KIND_C, tasks[1], encode(KIND_C, 1), 4, 17)
+
     # a double error in the root's own count, found by its completion, in each bank
     double(graph, KIND_I, root, encode(KIND_I, 1), 5, 9)
     for other in (41, 42, 43):
