@@ -95,7 +95,8 @@ def node_pitch(layer, dbu):
 
 
 # metal of the net per routing layer, its own wiring apart from instance pins,
-# and its via cuts in the groups that the grid solver makes of them
+# and its via arrays, each with the cut groups that the grid solver gives a
+# node pair
 def collect_net(net, dbu):
     wires = {}
     pins = {}
@@ -120,11 +121,12 @@ def collect_net(net, dbu):
             # a via array narrower than the node pitch is one node pair of
             # the solver, a wider one a node pair per cut
             x, y = sbox.getViaXY()
+            array = {"cuts": len(cut_boxes), "amps": 0.0, "at": (x / dbu, y / dbu)}
             if max(sbox.getDX(), sbox.getDY()) < min(node_pitch(bottom, dbu), node_pitch(top, dbu)):
-                cuts.setdefault(cut_boxes[0][0], []).append((x, y, len(cut_boxes)))
+                cuts.setdefault(cut_boxes[0][0], []).append((x, y, len(cut_boxes), array))
             else:
                 for name, (x1, y1, x2, y2) in cut_boxes:
-                    cuts.setdefault(name, []).append(((x1 + x2) // 2, (y1 + y2) // 2, 1))
+                    cuts.setdefault(name, []).append(((x1 + x2) // 2, (y1 + y2) // 2, 1, array))
     for port in net.getBTerms():
         for pin in port.getBPins():
             for box in pin.getBoxes():
@@ -244,7 +246,6 @@ def check_net(net_name, path, block, tech, limits, order, arguments, report):
     if net is None or not net.getSigType() in ("POWER", "GROUND"):
         raise Failure(f"{path}: {net_name} is no supply net of the design")
     routing = {layer.getName(): layer.getRoutingLevel() for layer in tech.getLayers() if layer.getType() == "ROUTING"}
-    rows = read_currents(path, routing)
     wires, pins, cuts = collect_net(net, dbu)
 
     indexes = {}
@@ -286,7 +287,9 @@ def check_net(net_name, path, block, tech, limits, order, arguments, report):
             width = segment_width(indexes[layer0], *points, reaches)
             if not width:
                 raise Failure(f"{path}: segment {layer0} ({x0}, {y0}) to ({x1}, {y1}) leaves the metal of {net_name}")
-            on_grid = inside(wire_indexes[layer0], *points[:2]) and inside(wire_indexes[layer0], *points[2:])
+            # a segment that leaves the net's own wiring runs in instance pins
+            on_grid = inside(wire_indexes[layer0], *points[:2]) and inside(wire_indexes[layer0], *points[2:]) \
+                and segment_width(wire_indexes[layer0], *points, reaches[:1]) > 0
             record(layer0, "wire" if on_grid else "pin", 1e3 * amps / (width / dbu), limits[layer0][1], "mA/um",
                    f"{width / dbu:g} um wide", (x0, y0, x1, y1))
             continue
@@ -298,41 +301,44 @@ def check_net(net_name, path, block, tech, limits, order, arguments, report):
             raise Failure(f"{path}: {layer0} and {layer1} are not adjacent layers")
         if cut not in limits:
             raise Failure(f"{path}: {cut} has no current limit in {arguments.tech_lef}")
-        via_rows.setdefault(cut, []).append({"amps": amps, "cuts": 0, "at": (x0, y0, x1, y1), "points": points})
+        via_rows.setdefault(cut, []).append((amps, points, layer0, layer1, (x0, y0, x1, y1)))
 
-    # each cut goes to the nearest via row of its layer, since the solver
-    # merges the nodes of nearby cuts into one; cuts that no row reaches are
-    # stubs without current
-    stubs = 0
+    # via arrays
+    # the solver merges the nodes of nearby cuts, so a via row stands for the
+    # cut groups whose nodes lie within half a node pitch of both its ends;
+    # its current is shared among their arrays by cuts, and each array is
+    # judged by its current over all its cuts
+    pitches = {layer.getName(): node_pitch(layer, dbu) for layer in tech.getLayers() if layer.getType() == "ROUTING"}
+    arrays = {}
     for cut, rows in via_rows.items():
         index = Grid(dbu)
-        for row in rows:
-            xa, ya, xb, yb = row["points"]
-            index.add((min(xa, xb), min(ya, yb), max(xa, xb), max(ya, yb)), row)
-        for x, y, count in cuts.get(cut, []):
-            best = None
-            for radius in (index.size, 4 * index.size):
-                for row in index.query(x - radius, y - radius, x + radius, y + radius):
-                    xa, ya, xb, yb = row["points"]
-                    distance = math.hypot(x - xa, y - ya) + math.hypot(x - xb, y - yb)
-                    if best is None or distance < best[0]:
-                        best = (distance, row)
-                if best:
+        for unit in cuts.get(cut, []):
+            index.add(unit[:2] * 2, unit)
+            arrays[id(unit[3])] = (cut, unit[3])
+        for amps, (xa, ya, xb, yb), bottom, top, at in rows:
+            for widen in (1, 2, 4):
+                reach_bottom = widen * pitches[bottom] // 2
+                reach_top = widen * pitches[top] // 2
+                near = [unit for unit in index.query(xa - reach_bottom, ya - reach_bottom, xa + reach_bottom, ya + reach_bottom)
+                        if max(abs(unit[0] - xa), abs(unit[1] - ya)) <= reach_bottom
+                        and max(abs(unit[0] - xb), abs(unit[1] - yb)) <= reach_top]
+                if near:
                     break
-            if best is None:
-                stubs += count
-            else:
-                best[1]["cuts"] += count
-        for row in rows:
-            if not row["cuts"]:
-                raise Failure(f"{path}: no {cut} cut of {net_name} found for the via at ({row['at'][0]}, {row['at'][1]})")
-            record(cut, "via", 1e3 * row["amps"] / row["cuts"], limits[cut][1], "mA per cut", f"{row['cuts']} cuts",
-                   row["at"])
+            if not near:
+                raise Failure(f"{path}: no {cut} cut of {net_name} found for the via at ({at[0]}, {at[1]})")
+            total = sum(unit[2] for unit in near)
+            for unit in near:
+                unit[3]["amps"] += amps * unit[2] / total
+    for cut, array in arrays.values():
+        record(cut, "via", 1e3 * array["amps"] / array["cuts"], limits[cut][1], "mA per cut", f"{array['cuts']} cuts",
+               array["at"])
+    stubs = sum(array["cuts"] for cut, array in arrays.values() if not array["amps"])
 
     # worst item per layer
     over = 0
     for (layer, kind), group in sorted(groups.items(), key=lambda entry: (order.index(entry[0][0]), entry[0][1] == "pin")):
-        density, limit, unit, size, (x0, y0, x1, y1) = group["worst"]
+        density, limit, unit, size, at = group["worst"]
+        place = f"({at[0]:g}, {at[1]:g})" + (f" to ({at[2]:g}, {at[3]:g})" if len(at) == 4 else "")
         share = 100 * density / limit
         judged = kind != "pin"
         if judged:
@@ -340,10 +346,10 @@ def check_net(net_name, path, block, tech, limits, order, arguments, report):
             report.append((net_name, layer, kind, share))
         status = ("FAIL" if group["over"] else "pass") if judged else "note"
         print(f"{status}  {net_name} {layer} {kind}s: {group['count']}, worst {density:.4g} {unit} of {limit:g} "
-              f"({share:.0f}%), {size}, at ({x0:g}, {y0:g}) to ({x1:g}, {y1:g}), {group['over']} over"
+              f"({share:.0f}%), {size}, at {place}, {group['over']} over"
               + ("" if judged else ", inside instance pins and not judged"))
     if stubs:
-        print(f"note  {net_name}: {stubs} cuts reach no node of the solver and carry no current")
+        print(f"note  {net_name}: {stubs} cuts in arrays that carry no current")
     return over
 
 
