@@ -679,11 +679,16 @@ scheduling rules and is run by name (``+test=NAME``).
    * - ``park_order``
      - 144 tasks of three priority values parked behind a full queue,
        returning lowest priority value first
+   * - ``entries``
+     - Ready-queue entries filled through each port and refilled after a
+       scrambled partial drain, and two equal tasks made ready a cycle apart
+       on a full queue, the earlier leaving first
    * - ``secded``
      - Single-bit errors in each memory kind corrected and counted,
        double-bit errors in each kind halting and recorded with START refused
-       until CLEAR_ERRORS, and a parked task's damaged I word rewritten by its
-       pop
+       until CLEAR_ERRORS, a parked task's damaged I word rewritten by its
+       pop, and a damaged dependency count in a list of four losing only its
+       own decrement
    * - ``random``
      - A random graph of 240 tasks with random completion latencies and
        ``dsp_ready`` low a quarter of the time
