@@ -97,6 +97,10 @@ export MAX_ROUTING_LAYER = Metal5
 # ratio, in place of the flow's repair without one
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/hooks/routed_checks.tcl
+# the flow's repair after global routing runs setup to the end, which took
+# over an hour on the tree's 2,100 failing endpoints; routed_checks.tcl
+# repairs with bounded setup moves and full hold instead
+export SKIP_INCREMENTAL_REPAIR = 1
 # fill goes in before detailed routing and leaves no room for diodes after
 # it (DPL-0036 in cts-01), so there is no repair after detailed routing
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -80,9 +80,11 @@ utl::info FLW 931 "[llength $tree] tree nets, [llength $trunk] in the trunk, [ll
 # by the wanted margin; the chain has a buffer every 250 um, each counted at
 # 60 ps, and the lead is measured afterwards
 # with global-route parasitics the memory clocks came up to 0.31 ns later
-# at the fast corner than here, so the margin covers that loss
+# at the fast corner than here; a margin of that size doubled at the slow
+# corner cost every memory input 1.4 ns of setup (1,172 ns of TNS), so the
+# margin is 0.15 ns and hold repair after global routing takes the rest
 set lead_goal 0.35
-set lead_margin 0.35
+set lead_margin 0.15
 set ::stage_length 250.0
 set ::stage_delay 0.06
 set ::buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -244,9 +246,15 @@ foreach net $trunk {
 }
 utl::info FLW 935 "clock trunk: [lmap net $trunk {$net getName}]"
 
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
 # timing repair on the built tree, both corners
+# some 2,100 memory-input and clock-gate endpoints miss setup by up to 1.9 ns
+# on this tree, more than sizing can recover, and a full pass over them took
+# over an hour, so setup repair stops after a bounded number of moves
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup -max_iterations 300
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,3 +1,14 @@
+# repair on global-route parasitics, setup bounded as after the tree
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup -max_iterations 300
+repair_timing_helper -hold
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
