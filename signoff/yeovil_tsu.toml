@@ -33,3 +33,43 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are stitched into eight chains after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_registers.acknowledge", "u_ring.u_station.request"]
+modes = ["func", "mbist"]
+reason = "four-phase request and acknowledge between the ring station and the register file, each level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring.u_station.u_reset_sync.release_stage"]
+modes = ["func", "mbist"]
+reason = "ring reset asserts asynchronously and releases through the station's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.release_stage", "u_reset_sync.sync_stage"]
+modes = ["func", "mbist"]
+reason = "rst_n asserts asynchronously through the release stages and synchronously through the copy that drives SRAM pins"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_registers.reply_data", "u_ring.u_registers.reply_error"]
+to = ["u_ring.u_station.frame"]
+modes = ["func", "mbist"]
+reason = "the reply is held still from before the acknowledge rises until the request falls, and the frame loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_station.frame"]
+to = ["u_ring.u_registers.address", "u_ring.u_registers.wdata", "u_ring.u_registers.write"]
+modes = ["func", "mbist"]
+reason = "the command is held in the frame from before the request rises until the acknowledge falls, and the register file loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n", "cmp_valid", "cmp_data", "dsp_ready"]
+modes = ["shift"]
+reason = "shift mode times the scan ports alone; the tester holds the functional inputs and resets steady through shift and capture, and test_mode bypasses the reset synchronizers"
