@@ -5,7 +5,8 @@ PLACED_CI := build/ci/results/ihp-sg13g2/yeovil_tsu/base/3_place.odb
 
 export TMPDIR := /tmp
 
-.PHONY: all ci test cases bench bench-ci mutants coverage early docs unit-cells signoff
+.PHONY: all ci test cases bench bench-ci mutants coverage early docs unit-cells signoff \
+	scan-chains scan-shift xcheck scan-cases xcheck-case ci-scan
 
 all: place
 
@@ -32,6 +33,26 @@ coverage:
 early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_CI)
 
+# scan chains and shift on the final netlist, and the four-state reset check
+SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+
+scan-chains:
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --work build/scan/chains
+
+scan-shift:
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) --work build/scan/shift
+
+xcheck:
+	python3 scripts/xcheck.py --work build/xcheck/rtl
+
+# each bad case must fail the check itself (exit 1), not fail to run (exit 2)
+scan-cases:
+	python3 scripts/scan_chains.py tests/cases/scan_bad/swapped_link.v --work build/scan/case; test $$? -eq 1
+	python3 scripts/scan_shift.py tests/cases/scan_bad/closed_gate.v --work build/scan/case; test $$? -eq 1
+
+xcheck-case:
+	python3 scripts/xcheck.py --patch tests/cases/xcheck_bad/unreset_queue_count.patch --work build/xcheck/case; test $$? -eq 1
+
 docs:
 	for file in doc/*.rst runs/*.rst; do rst2html.py --halt=warning $$file > /dev/null || exit 1; done
 
@@ -44,4 +65,8 @@ signoff: views
 
 test: ci
 
-ci: docs check-floorplan-case bench-ci early
+ci: docs check-floorplan-case scan-cases xcheck-case xcheck bench-ci early ci-scan
+
+# the chains on the placed CI database
+ci-scan: ci-flow
+	python3 scripts/scan_chains.py $(PLACED_CI) --work build/scan/ci
