@@ -140,6 +140,14 @@ proc build_memory_chain {memory target name} {
       set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
       set stages [expr {max(1, int(ceil($distance / $stage_length)))}]
       set estimate [expr {$arrival + $stages * $stage_delay}]
+      # a target later than the wire needs is reached with extra stages
+      if {$estimate < $target - $stage_delay} {
+        set extra [expr {min(int(($target - $estimate) / $stage_delay), 24 - $stages)}]
+        if {$extra > 0} {
+          incr stages $extra
+          set estimate [expr {$estimate + $extra * $stage_delay}]
+        }
+      }
       if {$earliest eq "" || $estimate < [lindex $earliest 1]} {
         set earliest [list $net $estimate $distance $stages $x $y]
       }
@@ -238,6 +246,64 @@ for {set round 1} {$round <= 3} {incr round} {
   sta::worst_slack_cmd max
 }
 
+# memory clocks balanced by slack
+# most memory inputs come through deep logic from registers far from the
+# memory, so the lead cost them up to 1.9 ns of setup that the read paths did
+# not need; each memory clock moves by half the difference between its input
+# and output setup slack, and hold repair buffers the inputs that lose margin
+proc memory_setup_slacks {memory} {
+  set slacks [dict create input 1e9 output 1e9]
+  foreach pin [get_pins -of_objects [get_cells [$memory getName]]] {
+    set direction [get_property $pin direction]
+    if {[regexp {CLK$} [get_full_name $pin]] || $direction ni {input output}} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < [dict get $slacks $direction]} {
+      dict set slacks $direction $slack
+    }
+  }
+  return [list [dict get $slacks input] [dict get $slacks output]]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set rebuilt 0
+  foreach memory $memories {
+    lassign [memory_setup_slacks $memory] input_slack output_slack
+    if {$input_slack > 1e8 || $output_slack > 1e8} {
+      continue
+    }
+    set shift [expr {($output_slack - $input_slack) / 2}]
+    if {abs($shift) < 0.1} {
+      continue
+    }
+    set latest 0.0
+    foreach pin [memory_clock_iterms $memory] {
+      set latest [expr {max($latest, [clock_arrival $pin fast])}]
+    }
+    set ratio [expr {[register_floor $memory fast] / [register_floor $memory slow]}]
+    set target [expr {$latest + $shift * $ratio}]
+    foreach pin [memory_clock_iterms $memory] {
+      $pin disconnect
+    }
+    foreach {buffer net} [dict get $chains [$memory getName]] {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
+    utl::info FLW 937 "[$memory getName]: setup [format %.3f $input_slack] ns in, [format %.3f $output_slack] ns out, clock moved [format %.3f $shift] ns"
+    dict set chains [$memory getName] [build_memory_chain $memory $target b${round}_$index]
+    incr index
+    incr rebuilt
+  }
+  if {!$rebuilt} {
+    break
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
 # trunk rule
 # double width and double spacing from the clk pin to the first branch
 create_ndr -name clock_trunk -width *2 -spacing *2
@@ -253,7 +319,7 @@ write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 # on this tree, more than sizing can recover, and a full pass over them took
 # over an hour, so setup repair stops after a bounded number of moves
 estimate_parasitics -placement
-repair_timing_helper -setup -max_iterations 300
+repair_timing_helper -setup -max_passes 300
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -4,7 +4,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper
-repair_timing_helper -setup -max_iterations 300
+repair_timing_helper -setup -max_passes 300
 repair_timing_helper -hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
