@@ -546,11 +546,16 @@ branches serves the 48 SRAM clock pins (the BIST clock pins share the
 functional net). Clusters hold at most eight sinks, within the library's fanout
 limit.
 
-The macro clock pins lead the flops beside them by at least 0.35 ns at the fast
-corner, which is about 0.75 ns at the slow corner. The lead gives the read path
-its margin and covers the macros' input hold of up to 0.41 ns at the fast
-corner, while the input paths keep about 2 ns of setup slack. A smaller lead
-fails hold on about 1,800 macro input pins at the fast corner.
+Each macro clock pin is fed by its own short chain of buffers from a tree net,
+and its arrival is set from the macro's setup slack. Most macro inputs come
+through deep logic from registers far from the macro (the C read enable from the
+crossbar's lane routing, the S enable from the list-job queues), so a fixed lead
+ahead of the neighbouring flops costs those inputs the whole lead. The chains are
+first built for a lead of 0.5 ns at the fast corner, and each macro clock is then
+moved by half the difference between its input and its output setup slack,
+in up to three rounds (run cts-04). Input hold at the fast corner (up to
+0.41 ns) is then met by hold repair on the macro inputs that lose their margin,
+in place of the lead of 0.35 ns that the design review asked for.
 
 ``ring_clk`` enters at the south edge and serves only the ring station in the
 south strip, behind ``tsu_clock_mux``.
@@ -628,7 +633,7 @@ Scan and memory BIST
 ====================
 
 Every flop is scan-replaced. Eight chains are stitched by location with lengths
-within one flop of each other, about 1,000 flops each (estimate), or 50 us a
+within one flop of each other, 1,205 flops each (run place-06), or 60 us a
 load at 20 MHz. The shift clock is ``clk`` at 20 MHz. The ring station's flops
 form one contiguous segment of one chain, so that chain crosses between the
 ring station's tree and the ``clk`` tree once, and hold is repaired with the

@@ -99,7 +99,7 @@ export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/hooks/routed_checks.tcl
 # the flow's repair after global routing runs setup to the end, which took
 # over an hour on the tree's 2,100 failing endpoints; routed_checks.tcl
-# repairs with bounded setup moves and full hold instead
+# repairs slew, load and hold instead
 export SKIP_INCREMENTAL_REPAIR = 1
 # fill goes in before detailed routing and leaves no room for diodes after
 # it (DPL-0036 in cts-01), so there is no repair after detailed routing

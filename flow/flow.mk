@@ -16,15 +16,19 @@ floorplan:
 place:
 	$(ORFS) WORK_HOME=$(FLOW_WORK) place
 
-# the flow's tree step, then hold repair with the shift constraints in a
-# session of its own, whose database is the one that routing reads
+# the flow's tree step with the memory clock chains, then timing repair and
+# hold repair with the shift constraints, each in a session of its own; the
+# last database is the one that routing reads
 cts:
 	$(ORFS) WORK_HOME=$(FLOW_WORK) 4_1_cts
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/shift_hold.tcl constraints/shift.sdc
-	$(ORFS) WORK_HOME=$(FLOW_WORK) run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_shift_hold
-	cp $(FLOW_RESULTS)/4_2_cts_shift_hold.odb $@
+$(FLOW_RESULTS)/4_2_cts_repair.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/cts_repair.tcl
+	$(ORFS) WORK_HOME=$(FLOW_WORK) run RUN_SCRIPT=flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_2_cts_repair.odb flow/shift_hold.tcl constraints/shift.sdc
+	$(ORFS) WORK_HOME=$(FLOW_WORK) run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_3_cts_shift_hold
+	cp $(FLOW_RESULTS)/4_3_cts_shift_hold.odb $@
 
 route: cts
 	$(ORFS) WORK_HOME=$(FLOW_WORK) route

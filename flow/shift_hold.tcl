@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/4_1_cts.odb
+read_db $::env(RESULTS_DIR)/4_2_cts_repair.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -20,4 +20,4 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 3
 report_tns -min -digits 1
 
-write_db $::env(RESULTS_DIR)/4_2_cts_shift_hold.odb
+write_db $::env(RESULTS_DIR)/4_3_cts_shift_hold.odb

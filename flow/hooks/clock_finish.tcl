@@ -312,17 +312,7 @@ foreach net $trunk {
 }
 utl::info FLW 935 "clock trunk: [lmap net $trunk {$net getName}]"
 
-write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
-
-# timing repair on the built tree, both corners
-# some 2,100 memory-input and clock-gate endpoints miss setup by up to 1.9 ns
-# on this tree, more than sizing can recover, and a full pass over them took
-# over an hour, so setup repair stops after a bounded number of moves
-estimate_parasitics -placement
-repair_timing_helper -setup -max_passes 300
-repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-
 source flow/hooks/clock_report.tcl

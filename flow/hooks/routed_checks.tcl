@@ -1,10 +1,11 @@
-# repair on global-route parasitics, setup bounded as after the tree
+# slew, load and hold repair on global-route parasitics; setup is repaired
+# after the tree, since the endpoints left there are clock-gate enables and
+# gated registers that sizing cannot mend
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper
-repair_timing_helper -setup -max_passes 300
 repair_timing_helper -hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
