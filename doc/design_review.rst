@@ -161,7 +161,10 @@ yet, so the rows that rest on them are still open.
        input hold of up to 0.41 ns, failing about 1,800 macro pins.
      - Lead of at least 0.35 ns at fast, about 0.75 ns at slow
      - ``cts-01``: least lead 0.403 ns fast and 0.713 ns slow after the tree,
-       0.097 ns fast at global route (open)
+       0.097 ns fast at global route. ``cts-03``: the lead cost the macro
+       inputs, which come through deep logic, up to 1.9 ns of setup.
+       ``cts-04``: macro clocks balanced by setup slack, input hold met by
+       hold repair; the lead of 0.35 ns is not kept (open)
    * - B3
      - serious
      - Word-aligned lists hold 1,024 tasks of five successors, 5,120 slots.
