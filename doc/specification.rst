@@ -557,6 +557,13 @@ in up to three rounds (run cts-04). Input hold at the fast corner (up to
 0.41 ns) is then met by hold repair on the macro inputs that lose their margin,
 in place of the lead of 0.35 ns that the design review asked for.
 
+The tree builder gives the branches behind the ready queue's clock gates less
+insertion delay than the rest (about 0.8 ns at the slow corner in the queue's
+payload registers), which shortens every path into the gated registers and the
+gates' own enable checks. After the tree, a chain of buffers ahead of each
+early gate's clock pin brings its registers to the mean arrival of all
+registers (``flow/cts_repair.tcl``).
+
 ``ring_clk`` enters at the south edge and serves only the ring station in the
 south strip, behind ``tsu_clock_mux``.
 

@@ -1,5 +1,5 @@
 cts-03: memory clock lead against deep macro inputs
-==================================================
+===================================================
 
 The tree on place-06 (commit 62ee97f with the repair bound of the following commit), with the
 memory clock chains aimed at a lead of 0.5 ns at the fast corner ahead of the earliest register
