@@ -34,13 +34,13 @@ Global routing of this database reached zero overflow after 22 of 30 extra itera
 11.48 m of wire and 33.7% of Metal2, 43.7% of Metal3, 19.5% of Metal4 and 29.7% of Metal5 in use.
 Routing was stopped there, since cts-04 replaced the lead by slack-balanced memory clocks.
 
-=================================  ==========  ==========
-Slow corner after the tree         cts-02      cts-03
-=================================  ==========  ==========
-WNS (ns)                           -1.005      -1.158
-TNS (ns)                           -20.7       -33.0
-Failing endpoints after repair     n/a         310
-Hold, fast, functional (ns)        +0.052      +0.040
-Skew slow / fast (ns)              0.786/0.483 0.606/0.324
-Least memory lead slow / fast (ns) 1.361/0.655 0.928/0.478
-=================================  ==========  ==========
+==================================  ===========  ===========
+Slow corner after the tree          cts-02       cts-03
+==================================  ===========  ===========
+WNS (ns)                            -1.005       -1.158
+TNS (ns)                            -20.7        -33.0
+Failing endpoints after repair      n/a          310
+Hold, fast, functional (ns)         +0.052       +0.040
+Skew slow / fast (ns)               0.786/0.483  0.606/0.324
+Least memory lead slow / fast (ns)  1.361/0.655  0.928/0.478
+==================================  ===========  ===========
