@@ -212,10 +212,24 @@ def main():
     if not stitched:
         print(f"note  scan chains not stitched yet, chain count ({arguments.chains}) not judged")
     else:
+        # each scan input reaches its first flop through its port buffer and
+        # any repeaters that the resizer put on the wire
+        buffer_outputs = {}
+        for connections, _ in design["nets"].values():
+            for instance, pin in connections:
+                if pin == "X":
+                    buffer_outputs[instance] = connections
         chains = 0
         for connections, _ in design["nets"].values():
-            if any(instance == "PIN" and re.match(r"scan_in", pin) for instance, pin in connections) and \
-                    any(instance in scan and pin == "SCD" for instance, pin in connections):
+            if not any(instance == "PIN" and re.match(r"scan_in", pin) for instance, pin in connections):
+                continue
+            reached = list(connections)
+            frontier = list(connections)
+            for _ in range(8):
+                frontier = [connection for instance, pin in frontier if pin == "A"
+                            for connection in buffer_outputs.get(instance, [])]
+                reached += frontier
+            if any(instance in scan and pin == "SCD" for instance, pin in reached):
                 chains += 1
         check(chains == arguments.chains, f"{chains} scan chains begin at scan_in, {arguments.chains} expected")
 
