@@ -6,7 +6,7 @@ PLACED_CI := build/ci/results/ihp-sg13g2/yeovil_tsu/base/3_place.odb
 export TMPDIR := /tmp
 
 .PHONY: all ci test cases bench bench-ci mutants coverage early docs unit-cells signoff \
-	scan-chains scan-shift xcheck scan-cases xcheck-case ci-scan
+	scan-chains scan-shift xcheck scan-cases xcheck-case ci-scan picture
 
 all: place
 
@@ -52,6 +52,10 @@ scan-cases:
 
 xcheck-case:
 	python3 scripts/xcheck.py --patch tests/cases/xcheck_bad/unreset_queue_count.patch --work build/xcheck/case; test $$? -eq 1
+
+# the layout picture for the README, from the final GDS
+picture:
+	$(PYTHON_EXE) scripts/render_layout.py $(FLOW_RESULTS)/6_final.gds runs/layout.png --width 1200
 
 docs:
 	for file in doc/*.rst runs/*.rst; do rst2html.py --halt=warning $$file > /dev/null || exit 1; done
