@@ -38,6 +38,11 @@ output_ns = [0.0, 4.35]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+[[allow]]
+what = "unread_input"
+names = ["cmp_data[15]", "cmp_data[16]", "cmp_data[17]", "cmp_data[18]", "cmp_data[19]", "cmp_data[20]", "cmp_data[21]", "cmp_data[22]", "cmp_data[23]", "cmp_data[24]", "cmp_data[25]", "cmp_data[26]", "cmp_data[27]", "cmp_data[28]", "cmp_data[29]", "cmp_data[30]", "cmp_data[31]"]
+reason = "cmp_data[31:15] are reserved and ignored by the completion interface"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
