@@ -6,7 +6,8 @@ PLACED_CI := build/ci/results/ihp-sg13g2/yeovil_tsu/base/3_place.odb
 export TMPDIR := /tmp
 
 .PHONY: all ci test cases bench bench-ci mutants coverage early docs unit-cells signoff \
-	scan-chains scan-shift xcheck scan-cases xcheck-case ci-scan picture
+	scan-chains scan-shift xcheck scan-cases xcheck-case ci-scan picture \
+	clock-trunk clock-figures current-density own-cases
 
 all: place
 
@@ -53,6 +54,31 @@ scan-cases:
 xcheck-case:
 	python3 scripts/xcheck.py --patch tests/cases/xcheck_bad/unreset_queue_count.patch --work build/xcheck/case; test $$? -eq 1
 
+# own layout figures on the final database: trunk width, utilization, skew
+# and insertion per corner, and supply current density from sign-off's IR run
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+UTILIZATION_MAX = 57
+
+clock-trunk:
+	ODB=$(FINAL_ODB) openroad -exit -threads 1 scripts/clock_trunk.tcl
+
+clock-figures:
+	for corner in slow fast; do \
+	  ODB=$(FINAL_ODB) SDC=$(FLOW_RESULTS)/6_final.sdc SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=$$corner \
+	    UTILIZATION_MAX=$(UTILIZATION_MAX) openroad -exit -threads 2 scripts/clock_figures.tcl || exit 1; \
+	done
+
+current-density:
+	openroad -python -exit scripts/current_density.py --ir build/signoff/yeovil_tsu/ir --odb $(FINAL_ODB)
+
+# each bad case must fail its check
+own-cases:
+	DEF=tests/cases/clock_trunk_bad/routed.def openroad -exit -threads 1 scripts/clock_trunk.tcl; test $$? -eq 1
+	DEF=tests/cases/clock_figures_bad/placed.def SDC=tests/cases/clock_figures_bad/constraints.sdc CORNER=slow \
+	  UTILIZATION_MAX=$(UTILIZATION_MAX) openroad -exit -threads 1 scripts/clock_figures.tcl; test $$? -eq 1
+	openroad -python -exit scripts/current_density.py --ir tests/cases/current_density_bad/ir \
+	  --def tests/cases/current_density_bad/grid.def; test $$? -eq 1
+
 # the layout picture for the README, from the final GDS
 picture:
 	$(PYTHON_EXE) scripts/render_layout.py $(FLOW_RESULTS)/6_final.gds runs/layout.png --width 1200
@@ -69,7 +95,7 @@ signoff: views
 
 test: ci
 
-ci: docs check-floorplan-case scan-cases xcheck-case xcheck bench-ci early ci-scan
+ci: docs check-floorplan-case scan-cases xcheck-case own-cases xcheck bench-ci early ci-scan
 
 # the chains on the placed CI database
 ci-scan: ci-flow
