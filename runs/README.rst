@@ -21,10 +21,12 @@ cts-02     672c6d4  clock tree      -1.005           -20.7             +0.052   
 place-06   62ee97f  placement       -0.114           -1.5              not read         not run    n/a               1.27
 cts-03     8342d80  global route    -1.158           -33.0             +0.040           0          n/a               1.42
 cts-04     1e7a553  clock tree      -0.293           -0.6              +0.050           0          n/a               1.43
+route-01   1e7a553  detailed route  not read         not read          -0.650 groute    0          61,116 iter 0     1.44
 =========  =======  ==============  ===============  ================  ===============  =========  ================  =========
 
 Records: ``place-01.rst``, ``groute-01.rst``, ``place-02.rst``, ``cts-01.rst``, ``place-03.rst``,
-``place-04.rst``, ``place-05.rst``, ``cts-02.rst``, ``place-06.rst``, ``cts-03.rst``, ``cts-04.rst``. Cell counts by unit and the choice of the ready-queue depth are
+``place-04.rst``, ``place-05.rst``, ``cts-02.rst``, ``place-06.rst``, ``cts-03.rst``, ``cts-04.rst``,
+``route-01.rst``, ``logic-01.rst``. Cell counts by unit and the choice of the ready-queue depth are
 in ``cells.rst``. The cts-01 run started from the place-02 database, before the RTL timing fixes,
 to bring up the later stages. Its detailed routing reached zero markers and then stopped in the
 antenna repair after it, so no routed database was saved.

@@ -10,8 +10,8 @@ value first, to the least-loaded core. It is implemented flat in IHP SG13G2 at 1
 The design is **not signed off**. The full-size RTL passes every testbench run. The flow takes it
 through scan stitching, the clock tree and global routing with zero overflow (route-01); detailed
 routing of the current RTL had not finished, so there is no GDS of it and `signoff run` has not
-been run on a routed database. On the clock-tree database, sign-off's size, equivalence and
-crossing checks pass. `signoff/pending` lists the open items with their figures and causes.
+been run on a routed database. On the clock-tree database, sign-off's size, structure,
+equivalence, RTL and crossing checks pass (logic-01). `signoff/pending` lists the open items with their figures and causes.
 
 ## Targets
 
@@ -27,7 +27,7 @@ Figures come from the runs named in the last column (records in `runs/`).
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `make mutants` |
 | clk setup, slow corner, 5% OCV, 0.26 ns | met after routing | -0.293 ns, TNS -0.6 ns after the tree; not routed | cts-04 |
 | Hold, fast corner | met | +0.050 ns after the tree in the functional and shift modes; -0.650 ns after global routing | cts-04, route-01 |
-| Cells | about 32,000 | 35,955 before scan and buffering, with a 32-entry queue | `runs/cells.rst` |
+| Cells | about 32,000 | 56,492 logic cells in the synthesized netlist, buffers and ties aside, with a 32-entry queue | logic-01 |
 | Outline and utilization | 1.6 to 1, 52% | 1.6 to 1, 54% after placement, 56% after the tree | place-06, cts-04 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `scripts/check_floorplan.py` |
 | Static IR drop per rail at 1.25 times peak | at most 2% | not run | |
