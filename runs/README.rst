@@ -21,7 +21,7 @@ cts-02     672c6d4  clock tree      -1.005           -20.7             +0.052   
 place-06   62ee97f  placement       -0.114           -1.5              not read         not run    n/a               1.27
 cts-03     8342d80  global route    -1.158           -33.0             +0.040           0          n/a               1.42
 cts-04     1e7a553  clock tree      -0.293           -0.6              +0.050           0          n/a               1.43
-route-01   1e7a553  detailed route  not read         not read          -0.650 groute    0          61,116 iter 0     1.44
+route-01   1e7a553  detailed route  not read         not read          -0.650 groute    0          61,116 iter 0     1.47
 =========  =======  ==============  ===============  ================  ===============  =========  ================  =========
 
 Records: ``place-01.rst``, ``groute-01.rst``, ``place-02.rst``, ``cts-01.rst``, ``place-03.rst``,
