@@ -39,8 +39,9 @@ Detailed routing
 
     [INFO DRT-0199]   Number of violations = 61116.
     [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 28220.
 
-The first pass left 61,116 markers after 40 minutes (cts-01, on an earlier and smaller netlist,
+The first pass left 61,116 markers after 40 minutes and the second 28,220 after another 40 (cts-01, on an earlier and smaller netlist,
 had 36,005 and reached zero in 39 minutes in all). The stitched scan chains add about 0.3 m to the
 11.4 m of wire. Where the markers lie was not read in this run.
 
