@@ -132,7 +132,9 @@ yet, so the rows that rest on them are still open.
      - Ring flops form one contiguous chain segment, hold is repaired with the
        shift constraints
      - ``cts-01``: shift-mode hold repair, 146 ring-station endpoints from
-       -3.836 to +0.052 ns (chains not stitched yet)
+       -3.836 to +0.052 ns before stitching. ``place-06``: the 89 ring flops
+       open chain 0 (``make scan-chains``); ``cts-04``: shift-mode hold from
+       -3.427 to +0.050 ns on the stitched chains
    * - L7
      - minor
      - A reset status bit in the ring domain misses a short ``rst_n`` and is
