@@ -2,8 +2,8 @@ route-01: first routing of the current RTL
 ==========================================
 
 ``make finish`` on the cts-04 database (commit 1e7a553 and the scan-port constraints after it). The
-run reached detailed routing and was still in its optimization iterations when the work of this
-record stopped, so there is no routed database, GDS or sign-off run of it yet.
+run was stopped in the third pass of detailed routing, to give the machine to a CI run, so there is
+no routed database, GDS or sign-off run of it yet.
 
 Global routing
 --------------
