@@ -42,11 +42,10 @@ check-floorplan: place
 
 # every mode's constraints, the macros and the supplies after global
 # placement; the floorplan targets after legalization, since the global
-# placer lets cells into the macro keep-outs; the timing-driven placement
-# and the setup repair after legalization are left out here, since none of
-# these checks reads timing
+# placer lets cells into the macro keep-outs; the setup repair after
+# legalization is left out here, since none of these checks reads timing
 ci-flow:
-	$(ORFS) WORK_HOME=$(CI_WORK) GPL_TIMING_DRIVEN=0 POST_DETAIL_PLACE_TCL= place
+	$(ORFS) WORK_HOME=$(CI_WORK) POST_DETAIL_PLACE_TCL= place
 	for mode in func shift mbist; do \
 	  CI_MODE=$$mode $(ORFS) WORK_HOME=$(CI_WORK) run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$mode \
 	    | grep -E '^(FAIL|ci checks|func|shift|mbist|macros|supplies)' || exit 1; \
