@@ -4,7 +4,7 @@ cts-03: memory clock lead against deep macro inputs
 The tree on place-06 (commit 62ee97f with the repair bound of the following commit), with the
 memory clock chains aimed at a lead of 0.5 ns at the fast corner ahead of the earliest register
 beside each macro. The run is ``make cts`` followed by ``make route``, which was stopped after
-global routing. Its logs are kept outside the repository with the databases of this session.
+global routing. Its logs and databases are not committed.
 
 ::
 

@@ -22,5 +22,5 @@ set aside, against the planned 64,000. The unread inputs are the reserved bits 3
 passed with the ``[[crossing]]`` entries of ``signoff/yeovil_tsu.toml``, and scan paths were not
 searched, since ``scan_en`` is held at 0.
 
-Not run here: bench, coverage and mutants (run on the RTL in this session), gatesim, and every
+Not run here: bench, coverage and mutants (run on the RTL separately), gatesim, and every
 layout, decks, power, IR and timing check, which need the routed database.
