@@ -57,6 +57,7 @@ xcheck-case:
 # own layout figures on the final database: trunk width, utilization, skew
 # and insertion per corner, and supply current density from sign-off's IR run
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+# the 52% target with the floorplan check's allowance of 5 points until RTL freeze
 UTILIZATION_MAX = 57
 
 clock-trunk:
