@@ -96,7 +96,12 @@ signoff: views
 
 test: ci
 
-ci: docs check-floorplan-case scan-cases xcheck-case own-cases xcheck bench-ci early ci-scan
+# .ci/run starts one make for each half, side by side, since a make -j here
+# would reach the flow's own make and race on its targets
+CI_BENCH = docs check-floorplan-case scan-cases xcheck-case own-cases xcheck bench-ci
+CI_PLACED = early ci-scan
+
+ci: $(CI_BENCH) $(CI_PLACED)
 
 # the chains on the placed CI database
 ci-scan: ci-flow

@@ -42,16 +42,27 @@ check-floorplan: place
 
 # every mode's constraints, the macros and the supplies after global
 # placement; the floorplan targets after legalization, since the global
-# placer lets cells into the macro keep-outs; the setup repair after
-# legalization is left out here, since none of these checks reads timing
+# placer lets cells into the macro keep-outs
+# none of these checks reads timing, so CI places without the timing-driven
+# global placement, the timing reports and the setup repair after
+# legalization that the real placement runs
+# the modes and the DEF run side by side, and a mode is judged by its log
+# alone, since the run target returns the status of tee
 ci-flow:
-	$(ORFS) WORK_HOME=$(CI_WORK) POST_DETAIL_PLACE_TCL= place
+	$(ORFS) WORK_HOME=$(CI_WORK) GPL_TIMING_DRIVEN=0 SKIP_REPORT_METRICS=1 POST_DETAIL_PLACE_TCL= place
+	rm -f $(CI_WORK)/logs/ihp-sg13g2/yeovil_tsu/base/ci_checks_*.log $(CI_WORK)/$(ORFS_RESULTS)/3_place.odb.def
 	for mode in func shift mbist; do \
-	  CI_MODE=$$mode $(ORFS) WORK_HOME=$(CI_WORK) run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$mode \
-	    | grep -E '^(FAIL|ci checks|func|shift|mbist|macros|supplies)' || exit 1; \
-	  grep -q '^ci checks: passed' $(CI_WORK)/logs/ihp-sg13g2/yeovil_tsu/base/ci_checks_$$mode.log || exit 1; \
+	  CI_MODE=$$mode $(ORFS) WORK_HOME=$(CI_WORK) run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$mode > /dev/null & \
+	done; \
+	status=0; \
+	$(ORFS) WORK_HOME=$(CI_WORK) 3_place.odb.def || status=1; \
+	wait; \
+	exit $$status
+	for mode in func shift mbist; do \
+	  log=$(CI_WORK)/logs/ihp-sg13g2/yeovil_tsu/base/ci_checks_$$mode.log; \
+	  grep -E '^(FAIL|ci checks|func|shift|mbist|macros|supplies)' $$log || exit 1; \
+	  grep -q '^ci checks: passed' $$log || exit 1; \
 	done
-	$(ORFS) WORK_HOME=$(CI_WORK) 3_place.odb.def
 	python3 scripts/check_floorplan.py --config flow/config.mk --def $(CI_WORK)/$(ORFS_RESULTS)/3_place.odb.def
 
 # the committed bad floorplan must be refused
