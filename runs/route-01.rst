@@ -30,7 +30,8 @@ then hold at the fast corner::
 Hold was +0.050 ns after the tree in both modes, and global-route parasitics left 922 endpoints
 short (-1.599 ns and -129.5 ns of TNS), the worst at the scan input of a parked list's head register, behind one of the
 clock gates that cts-04 delayed. The repair stopped at -0.650 ns and -3.757 ns of TNS at that
-endpoint. The antenna repair put in 379 diodes.
+endpoint. The antenna repair put in 379 diodes. The hook did not report setup, which groute-02 reads on
+this database (-6.510 ns).
 
 Detailed routing
 ----------------
