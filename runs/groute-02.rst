@@ -64,11 +64,8 @@ millimetres, so the repair after global routing is not the fix.
 Decision
 --------
 
-The cause is the placement, which spreads the logic of a bank across the central channel while
-its memories' pins face channel A or B. The next pass keeps each bank's logic in the channel that
-its memories face, with region constraints from the placed memories, and judges the result at
-global route before the tree. Until then the committed hook stays as in route-01, so that the
-routed database of route-02 can be rebuilt.
+Repair after global routing is not the fix. The committed hook stays as in route-01, so that the
+routed database of route-02 can be rebuilt, and the cause is taken up in placement (place-07).
 
 Not run
 -------
