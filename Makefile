@@ -7,7 +7,7 @@ export TMPDIR := /tmp
 
 .PHONY: all ci test cases bench bench-ci mutants coverage early docs unit-cells signoff \
 	scan-chains scan-shift xcheck scan-cases xcheck-case ci-scan picture \
-	clock-trunk clock-figures current-density own-cases
+	clock-trunk clock-figures current-density grid-load-map own-cases
 
 all: place
 
@@ -69,8 +69,17 @@ clock-figures:
 	    UTILIZATION_MAX=$(UTILIZATION_MAX) openroad -exit -threads 2 scripts/clock_figures.tcl || exit 1; \
 	done
 
+SIGNOFF_OUT ?= build/signoff/yeovil_tsu
+grid_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+
 current-density:
-	openroad -python -exit scripts/current_density.py --ir build/signoff/yeovil_tsu/ir --odb $(FINAL_ODB)
+	openroad -python -exit scripts/current_density.py --ir $(SIGNOFF_OUT)/ir --odb $(FINAL_ODB)
+
+# tap currents from sign-off's power run, against the grid's settings
+grid-load-map:
+	openroad -python -exit scripts/grid_load_map.py --power $(SIGNOFF_OUT)/power/instances.tsv --odb $(FINAL_ODB) \
+	  --taps $(call grid_setting,GRID_TAP_POSITIONS) --tap-width $(call grid_setting,GRID_STRAP_WIDTH) \
+	  --band-width $(call grid_setting,GRID_BAND_WIDTH)
 
 # each bad case must fail its check
 own-cases:
@@ -79,6 +88,8 @@ own-cases:
 	  UTILIZATION_MAX=$(UTILIZATION_MAX) openroad -exit -threads 1 scripts/clock_figures.tcl; test $$? -eq 1
 	openroad -python -exit scripts/current_density.py --ir tests/cases/current_density_bad/ir \
 	  --def tests/cases/current_density_bad/grid.def; test $$? -eq 1
+	openroad -python -exit scripts/grid_load_map.py --power tests/cases/grid_load_map_bad/power.tsv \
+	  --def tests/cases/grid_load_map_bad/placed.def | grep '^grid load map: [1-9]'
 
 # the layout picture for the README, from the final GDS
 picture:
