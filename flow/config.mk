@@ -105,7 +105,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # it (DPL-0036 in cts-01), so there is no repair after detailed routing
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-export PRE_DETAIL_ROUTE_TCL = flow/hooks/fill.tcl
+export PRE_DETAIL_ROUTE_TCL = flow/hooks/detail_route_prepare.tcl
+# detailed routing ends after 12 passes; the markers that remain then are
+# left to sign-off's routing check rather than to another hour of passes
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # repair
 export SETUP_SLACK_MARGIN = 0.05

@@ -30,8 +30,11 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_2_cts_repair.odb flow/shift_hold.tc
 	$(ORFS) WORK_HOME=$(FLOW_WORK) run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_3_cts_shift_hold
 	cp $(FLOW_RESULTS)/4_3_cts_shift_hold.odb $@
 
+# detailed routing is the longest stage and runs on 12 threads
+ROUTE_CORES = 12
+
 route: cts
-	$(ORFS) WORK_HOME=$(FLOW_WORK) route
+	$(ORFS) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(ROUTE_CORES) route
 
 finish: route
 	$(ORFS) WORK_HOME=$(FLOW_WORK) finish
