@@ -46,13 +46,16 @@ installs docutils from PyPI where it is missing.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: the documents render, the floorplan, scan and reset checkers refuse their bad cases, the four-state reset check on the RTL, lock, design, bench and mutants through `signoff`, the flow through placement with its checks in every mode and the scan chains, and `signoff run --early` on the placed database |
+| `make test` | the CI set: the documents render, the floorplan, scan and reset checkers refuse their bad cases, the four-state reset check on the RTL, lock, design, bench and mutants through `signoff`, the flow through placement with its checks in every mode and the scan chains, and `signoff run --early` on the placed database; `.ci/run` runs the bench half and the placement half side by side, 16.8 minutes in a clean clone |
 | `make bench` | every testbench run on the RTL through `signoff` |
 | `make place` | synthesis, floorplan, power grid, placement with scan stitching and setup repair, in `build/flow` |
 | `make cts`, `make route`, `make finish`, `make views` | clock tree with memory clock chains, timing repair and shift-mode hold repair, routing, GDS, and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make signoff` | the hand-off views, then every sign-off check (outside CI) |
 | `make scan-chains`, `make scan-shift` | chain structure and balance, and a shift simulation through all eight chains, on the final netlist |
 | `make xcheck` | four-state simulation (Icarus) showing no control output unknown after reset |
+| `make clock-trunk`, `make clock-figures` | the clk trunk's width from the pin to the first branch, and utilization, skew and insertion delay per corner, on the final database |
+| `make current-density`, `make grid-load-map` | supply current density at 1.25 times against half the LEF limits, and tap sizes from the power run's load map, both from a sign-off run's output (`SIGNOFF_OUT`) |
+| `make own-cases` | every own layout check on its committed failing case |
 | `make picture` | the layout picture from the final GDS |
 | `make cases` | regenerates the test inputs in `tests/cases/` from the reference model |
 | `make unit-cells` | cell and flop count of each unit |
