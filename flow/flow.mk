@@ -36,8 +36,10 @@ ROUTE_CORES = 12
 route: cts
 	$(ORFS) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(ROUTE_CORES) route
 
+# sign-off times the final database, so the flow's own timing report after
+# extraction is left out
 finish: route
-	$(ORFS) WORK_HOME=$(FLOW_WORK) finish
+	$(ORFS) WORK_HOME=$(FLOW_WORK) SKIP_REPORT_METRICS=1 finish
 
 check-floorplan: place
 	$(ORFS) WORK_HOME=$(FLOW_WORK) 3_place.odb.def
