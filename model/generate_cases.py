@@ -43,6 +43,8 @@ OP_BOGUS = 0x26
 OP_CHECK_BACKLOG = 0x27
 OP_STEP = 0x28
 OP_RELEASE_TASK = 0x29
+OP_FLOOD = 0x2A
+OP_FLOOD_END = 0x2B
 OP_END = 0x3F
 
 # expectation records
@@ -209,6 +211,18 @@ class Script:
         self.model.complete(task, core)
         self.dispatch_all()
 
+    def flood(self, task, core, count):
+        """Completions from an empty core, offered back to back beside the ring commands that
+        follow, until flood_end. The scheduler stays halted throughout."""
+        assert not self.model.running
+        self.emit(OP_FLOOD, task, (core << 32) | count)
+        for _ in range(count):
+            self.model.complete(task, core)
+
+    def flood_end(self):
+        assert not self.model.running
+        self.emit(OP_FLOOD_END)
+
     def order_start(self):
         self.emit(OP_ORDER_START)
         self.order = []
@@ -348,7 +362,15 @@ class Slots:
 def case_workload(width=40, layers=30):
     script = Script()
     graph = workload_graph(width, layers)
+
+    # DISCARDED saturates under completions offered while the graph loads
+    script.flood(0, 5, 0x10000 + 500)
     script.load(graph)
+    script.flood_end()
+    script.check_reg(REG_DISCARDED)
+    script.check_reg(REG_UNDERFLOW)
+    script.clear_errors()
+    script.check_reg(REG_DISCARDED)
     script.start()
     script.hold(False)
     script.latency(16)

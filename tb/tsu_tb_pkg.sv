@@ -78,6 +78,8 @@ package tsu_tb_pkg;
   localparam int OP_CHECK_BACKLOG = 8'h27;
   localparam int OP_STEP = 8'h28;
   localparam int OP_RELEASE_TASK = 8'h29;
+  localparam int OP_FLOOD = 8'h2A;
+  localparam int OP_FLOOD_END = 8'h2B;
   localparam int OP_END = 8'h3F;
 
   localparam int EXPECT_WORD = 8'h11;

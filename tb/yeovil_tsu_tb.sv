@@ -126,6 +126,13 @@ module yeovil_tsu_tb;
   int     underflow_core;
   bit     underflow_seen;
   int     discarded;
+
+  // completions offered back to back from one core, paused while a ring
+  // command that needs IDLE is in flight
+  int     flood_count;
+  int     flood_core;
+  int     flood_task;
+  bit     flood_paused;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // next values of the clk-domain inputs
@@ -682,6 +689,10 @@ module yeovil_tsu_tb;
       end
 
       // next completion, the earliest due
+      if (!completion_busy && flood_count > 0 && !flood_paused) begin
+        add_entry(flood_core, flood_task, 0, 1, cycle);
+        flood_count--;
+      end
       if (!completion_busy) begin
         pick = -1;
         for (int index = 0; index < ENTRIES; index++) begin
@@ -784,6 +795,7 @@ module yeovil_tsu_tb;
           end else begin
             receive_bytes = {receive_bytes[55:0], ring_out_data};
             receive_count++;
+            flood_paused = 0;
             if (receive_count == 8) begin
               receive_frame = receive_bytes;
               receive_frames++;
@@ -848,6 +860,13 @@ module yeovil_tsu_tb;
       // inputs change on falling edges, away from every sampling edge
       for (int index = 0; index < 8; index++) begin
         @(negedge ring_clk);
+
+        // Memory commands, START and INJECT judge IDLE, which a completion in
+        // flight holds low, so a flood stops four bytes before the frame ends.
+        if (index == 4 && host_mode == HOST_REGISTER && host_write
+            && (host_address == REG_MEM_COMMAND || host_address == REG_CONTROL || host_address == REG_INJECT)) begin
+          flood_paused = 1;
+        end
         ring_in_valid = 1'b1;
         ring_in_data = host_frame[63 - 8 * index -: 8];
       end
@@ -1338,6 +1357,17 @@ module yeovil_tsu_tb;
         OP_WAIT_DISPATCHED: wait_dispatched(key, int'(value));
         OP_RELEASE: release_held(int'(value));
         OP_RELEASE_TASK: release_task(key, int'(value));
+        OP_FLOOD: begin
+          flood_task = key;
+          flood_core = int'(value[35:32]);
+          flood_count = int'(value[31:0]);
+        end
+        OP_FLOOD_END: begin
+          set_deadline(200000, "the completion flood never ended");
+          wait (flood_count == 0 && !completion_busy && !completion_pending);
+          deadline = 0;
+          wait_cycles(4);
+        end
         OP_WAIT_QUIET: wait_quiet();
         OP_ORDER_START: begin
           order_task.delete();
@@ -2140,20 +2170,6 @@ module yeovil_tsu_tb;
     forget_registers();
   endtask
 
-  // Mutants that no run can catch, because no port ever shows them:
-  // - the link constant of the park buffer's last slot after a shift. That slot
-  //   is empty then, and a slot's link is written by the push that fills it and
-  //   read only while its bank bit is set.
-  // - bit 31 of ~last_free_q in the ready queue's second_last. last_free_q names
-  //   the highest free entry, so whenever entry 31 is free that bit is 0 already.
-  // - the reset of a bank's I write history. rst_n holds every source of an I
-  //   write in reset, so the history shifts empty in two edges, and rst_n lasts
-  //   at least three.
-  // - the command term of a bank's cfg_c_read stuck at 1, and its C read hold-off
-  //   compare stuck at 0. Both only add C reads whose data is never used, since
-  //   the decode stage forwards the write that a held-off read would meet, and
-  //   the kit's model returns the old word for a read of the word being written.
-
   // main sequence
   initial begin
     errors = 0;
@@ -2200,6 +2216,10 @@ module yeovil_tsu_tb;
     latency_random = 0;
     completion_busy = 0;
     completion_entry = 0;
+    flood_count = 0;
+    flood_core = 0;
+    flood_task = 0;
+    flood_paused = 0;
     stall_cycles = 0;
     ready_low_percent = 0;
     ready_forced_low = 0;
