@@ -673,7 +673,9 @@ scheduling rules and is run by name (``+test=NAME``).
    * - ``workload``
      - Peak load (layers of single-instance tasks, each with four successors
        in four banks) over a steady window of 1,000 cycles, printing
-       completions and dispatches per thousand cycles
+       completions and dispatches per thousand cycles. While the graph
+       loads, 66,036 completions from a core at zero load saturate
+       ``DISCARDED``, which CLEAR_ERRORS then clears
    * - ``latency``
      - Uncontended completion-to-dispatch latency for successors in slots one
        to eight, against 13 and 14 cycles, printing the largest value seen
@@ -730,3 +732,61 @@ been shown on the final netlist.
 Sign-off is ``signoff run signoff/yeovil_tsu.toml`` with the locked limits. The
 project's own scripts measure utilization, skew and insertion delay, current
 density, clock trunk width, chain balance and scan shift.
+
+Unreached code and surviving mutants
+------------------------------------
+
+Five mutants of the sign-off draw survive every run. None of them can change
+a port or a register, so no test can catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Reason
+   * - Link constant of the last slot of the park buffer after a shift
+       (``tsu_ready_park``)
+     - The slot is empty after the shift. A slot's link is written by the
+       push that fills it and is read only while its bank bit is set.
+   * - Bit 31 of ``~last_free_q`` in ``second_last`` stuck at 0
+       (``tsu_ready_queue``)
+     - ``last_free_q`` marks the highest free entry, so whenever entry 31 is
+       free that bit is 0 already.
+   * - Reset of the I write history ``i_history_valid`` lost (``tsu_bank``)
+     - Every source of an I write is reset with it, so the history is empty
+       after three edges, and ``rst_n`` lasts at least three cycles. Only the
+       decode stage reads the history, and it is reset too.
+   * - Command term of ``cfg_c_read`` stuck at 1 (``tsu_bank``)
+     - Once a memory command on C reaches the bank, the C read port reads in
+       every cycle until a command on another kind. The command's word is
+       registered before the next read, a read that no decrement issued is
+       never decoded, and the decode stage ignores the word of a read that
+       the hold-off stopped.
+   * - Compare of the C read hold-off stuck at 0 (``tsu_bank``)
+     - The read that is no longer held off either meets a write-back, which
+       the decode stage forwards so the raw word is ignored, or finds the
+       write-back dropped by a double-bit error. It then reads the same
+       damaged word and reports the same error.
+
+Of the lines and branches that the runs do not reach, all but one are
+unreachable:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Code
+     - Reason
+   * - ``default`` of the configuration read data (``tsu_bank``)
+     - Commands on S go to the successor store, so a bank never holds the
+       kind S.
+   * - ``default`` of the state (``tsu_mbist``, ``tsu_registers``,
+       ``tsu_ring_station``)
+     - The state is a three-bit enumeration with unused codes, which neither
+       a transition nor the reset produces.
+   * - Saturation of ``SBE_COUNT`` (``tsu_registers``)
+     - Reachable but not run. C and I are written back corrected, so only a
+       completion's descriptor read and a successor group repeat a
+       correction, two a cycle at most. Saturation takes over 30,000 cycles
+       of peak traffic, which would add more than 3 s to the runs.
