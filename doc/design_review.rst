@@ -10,9 +10,10 @@ The last column names the testbench run (``+test=NAME``) or flow run that covers
 the row.
 
 Every testbench run named passes on the RTL. Flow runs are named as in the run
-table. Placement (``place-01``) and global route (``groute-01``) have been run
-on earlier netlists. Clock tree synthesis and IR analysis have not been run
-yet, so the rows that rest on them are still open.
+table, where the records are kept. The current netlist has been taken through
+placement, the clock tree, global routing and detailed routing (``place-06``,
+``cts-04``, ``route-01``, ``route-02``). IR analysis has not been run on it yet,
+so the row that rests on it is still open.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +185,10 @@ yet, so the rows that rest on them are still open.
        end of the central channel beside the crossbar.
      - Crossbar under the S to C gap along bank 1, queue running west from
        the dispatch pins along bank 2
-     - ``place-01``, ``groute-01``
+     - ``place-01``, ``groute-01``. ``groute-02``, ``place-07``: nets from
+       the central channel across the D and S memories of banks 1 and 2
+       detour through the gaps, up to 5 mm, and setup at global route
+       reads -6.5 ns; fences on the bank logic did not help (open)
    * - S1
      - serious
      - With the queue full, parked tasks come back last in first out within a

@@ -25,11 +25,12 @@ cts-04     1e7a553  clock tree      -0.293           -0.6              +0.050   
 route-01   1e7a553  detailed route  not read         not read          -0.650 groute    0          61,116 iter 0     1.47
 groute-02  fcd6271  global route    -6.510 / -2.430  -4,270 / -1,354   not read         0          n/a               1.47
 place-07   2739838  global route    -2.076 / -7.888  -1,717 / -9,250   not read         0          n/a               1.308
+route-02   c901866  GDS             see record       see record        see record       0          0 after pass 8    1.467
 =========  =======  ==============  ===============  ================  ===============  =========  ================  =========
 
 Records: ``place-01.rst``, ``groute-01.rst``, ``place-02.rst``, ``cts-01.rst``, ``place-03.rst``,
 ``place-04.rst``, ``place-05.rst``, ``cts-02.rst``, ``place-06.rst``, ``cts-03.rst``, ``cts-04.rst``,
-``route-01.rst``, ``groute-02.rst``, ``place-07.rst``, ``logic-01.rst``. Cell counts by unit and the choice of the ready-queue depth are
+``route-01.rst``, ``groute-02.rst``, ``place-07.rst``, ``route-02.rst``, ``logic-01.rst``. Cell counts by unit and the choice of the ready-queue depth are
 in ``cells.rst``. The cts-01 run started from the place-02 database, before the RTL timing fixes,
 to bring up the later stages. Its detailed routing reached zero markers and then stopped in the
 antenna repair after it, so no routed database was saved.

@@ -1,0 +1,65 @@
+route-02: detailed routing to a GDS
+===================================
+
+Detailed routing, fill and the final stage of route-01's global route (cts-04 database, commit
+fcd6271 for every stage up to global routing), then sign-off's layout, timing, decks, power, logic
+and gate-level groups, each in an output folder of its own, and the project's own checks on the
+final database. The GDS, netlist and SPEF are ``build/flow/results/.../6_final.*`` at commit
+c901866.
+
+Detailed routing
+----------------
+
+The first detailed route of this database (commit 07d6e5a) came down to 11 markers by its 13th
+pass and stayed there for five more, each a Metal2 spacing violation or short against the root net
+of a parked list's clock gate::
+
+    violation type: Metal Spacing
+        srcs: net:net44139 net:u_ready_queue.u_parked.g_head\[112\].head_clk
+        bbox = (313.7800, 973.4150) - (313.8200, 973.7050) on Layer Metal2
+
+The tree builder gives the root net of each gated subtree a double-spacing rule, and these roots
+stand among the densest cells of the central channel. It was stopped in its 18th pass, since the
+stubborn-tile passes took 10 to 14 minutes each and the flow allows 64. The new
+``flow/hooks/detail_route_prepare.tcl`` takes the rule off 718 gated clock nets before routing and
+keeps it on the ``clk`` trunk (0.4 um) and the main tree. Routing now stops after 12 passes and runs
+on 12 threads.
+
+=====  ==========  ======================
+Pass   Markers     Time (12 threads)
+=====  ==========  ======================
+0      57,003      27 min
+1      25,614      21 min
+2      24,163      17 min
+3      1,392
+4      159
+5      41
+6, 7   8
+8      0           95 min in all
+=====  ==========  ======================
+
+The wire comes to 9.66 m (Metal2 1.92, Metal3 3.24, Metal4 1.75, Metal5 2.75) with 733,949 vias.
+Global routing's guides were 11.45 m, most of the difference being the guides' own width.
+
+Own checks on the final database
+--------------------------------
+
+=========================  =====================================================  ==========
+Check                      Result                                                 Verdict
+=========================  =====================================================  ==========
+``make scan-chains``       9,640 scan flops, eight chains of 1,205, ring segment  pass
+                           at positions 0 to 88 of chain 0
+``make scan-shift``        1,333 shift cycles at 50 ns through all eight chains   pass
+``make clock-trunk``       both trunk nets at 0.4 um on Metal2 to Metal4          pass
+``make clock-figures``     utilization 56.87% (cells 1.4674 mm2, macros 2.1573    pass at the
+                           mm2, core 6.3736 mm2)                                  check's 57%
+``make clock-figures``     clk insertion 3.041 to 4.572 ns, mean 3.405, at slow;  reported
+                           1.434 to 2.541, mean 1.619, at fast
+=========================  =====================================================  ==========
+
+The spread of the registers' arrivals is 1.532 ns at the slow corner and 1.106 ns at the fast one,
+against 0.485 and 0.325 ns on placement parasitics after the tree (cts-04). The clock nets detour
+through the gaps like the data nets (groute-02), so the tree that was balanced on placement
+parasitics is not balanced on the routed wires.
+
+The flow's own drop analysis after extraction (vectorless) reads 0.84% on VDD and 0.76% on VSS.
