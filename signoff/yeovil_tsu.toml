@@ -7,6 +7,13 @@ synth = "build/flow/results/ihp-sg13g2/yeovil_tsu/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/yeovil_tsu/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/yeovil_tsu/base/6_final.gds"
 
+# power and drop over the workload's steady window at peak load, with the
+# ring at its signed-off period; the bench's other runs shorten it to 10 ns
+[power]
+workload = "test=workload +ring_ns=50"
+from_ns = "workload_window_start_ns"
+to_ns = "workload_window_end_ns"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -5,17 +5,20 @@ YEOVIL-TSU is the hardware task scheduler of a 16-core DSP processor. It holds a
 instances and resolved dependencies, and dispatches one ready instance per cycle, lowest priority
 value first, to the least-loaded core. It is implemented flat in IHP SG13G2 at 115 MHz.
 
-![Placed design, cells coloured by unit](runs/place-05.png)
+![Routed design (route-02): memories, Metal2 to Metal5 and the TopMetal1 grid](runs/layout.png)
 
-The design is **not signed off**. The full-size RTL passes every testbench run. The flow takes it
-through scan stitching, the clock tree and global routing with zero overflow (route-01); detailed
-routing of the current RTL had not finished, so there is no GDS of it and `signoff run` has not
-been run on a routed database. On the clock-tree database, sign-off's size, structure,
-equivalence, RTL and crossing checks pass (logic-01). `signoff/pending` lists the open items with their figures and causes.
+The design is **not signed off**. The full-size RTL passes every testbench run, and the flow takes
+it through scan stitching, the clock tree, global and detailed routing to a GDS with zero router
+markers (route-02). Sign-off's groups were run on that database, each in its own folder; setup
+misses by 8.0 ns at the slow corner. The memory rows block Metal1 to Metal4 and Metal5 runs east to
+west, so nets between the central channel and channels A and B detour through the gaps between
+memory columns, up to 5 mm (groute-02, place-07), and the floorplan has to change before timing can
+close. `signoff/pending` lists the open items with their figures and causes.
 
 ## Targets
 
-Figures come from the runs named in the last column (records in `runs/`).
+Figures come from the runs named in the last column (records in `runs/`). Sign-off figures on the
+routed database come from `signoff run --only` groups of route-02, each in its own output folder.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
@@ -23,19 +26,24 @@ Figures come from the runs named in the last column (records in `runs/`).
 | Dispatches per 1,000 cycles, peak load | at least 990 | 1,000 | bench `test=workload` |
 | Completion to dispatch, uncontended | at most 14 cycles | 14 (13 for the first four slots) | bench `test=latency` |
 | Bench runs on the RTL | all pass | 12 of 12 | `make bench` |
-| Coverage, lines and branches | 90% each | 99.51% and 98.92% | `make coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `make mutants` |
-| clk setup, slow corner, 5% OCV, 0.26 ns | met after routing | -0.293 ns, TNS -0.6 ns after the tree; not routed | cts-04 |
-| Hold, fast corner | met | +0.050 ns after the tree in the functional and shift modes; -0.650 ns after global routing | cts-04, route-01 |
-| Cells | about 32,000 | 56,492 logic cells in the synthesized netlist, buffers and ties aside, with a 32-entry queue | logic-01 |
-| Outline and utilization | 1.6 to 1, 52% | 1.6 to 1, 54% after placement, 56% after the tree | place-06, cts-04 |
+| Coverage, lines and branches | 90% each | 99.51% and 99.10% | `make coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the survivors are explained in the specification | `make mutants` |
+| clk setup, slow corner, 5% OCV, 0.26 ns | met after routing | -8.019 ns, 6,363 of 21,520 endpoints, functional mode | route-02 |
+| Hold, fast corner | met | -0.578 ns at memory data inputs, 84 endpoints, functional mode | route-02 |
+| Slew and load | Liberty limits | 1,111 pins over the slew limit and 380 over the load limit, slow corner | route-02 |
+| Cells | about 32,000 | 56,492 logic cells in the synthesized netlist, buffers and ties aside, with a 32-entry queue | logic-01, route-02 |
+| Outline and utilization | 1.6 to 1, 52% | 1.6 to 1, 56.87% after routing (1.4674 mm2 of cells, 2.1573 mm2 of macros, 6.3736 mm2 of core) | route-02, `make clock-figures` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `scripts/check_floorplan.py` |
-| Static IR drop per rail at 1.25 times peak | at most 2% | not run | |
-| Electromigration at 1.25 times peak | under half the LEF limits | not run | `scripts/current_density.py` |
-| Clock trunk width | at least twice minimum | 0.4 um rule from the pin to the first branch | cts-04 |
+| Routing | no marker, no open or short | 0 router markers after pass 8 | route-02 |
+| Antennas | none | 88 nets over the ratio after detailed routing | route-02 |
+| Static IR drop per rail at 1.25 times peak | at most 2% | see `signoff/pending` | route-02 |
+| Electromigration at 1.25 times peak | under half the LEF limits | see `signoff/pending` | `scripts/current_density.py` |
+| Clock trunk width | at least twice minimum | 0.4 um rule from the pin to the first branch, on the routed wires | route-02, `make clock-trunk` |
+| Clock skew, registers' arrival spread | within sign-off's window | 1.532 ns slow, 1.106 ns fast on the routed wires | route-02, `make clock-figures` |
 | Memory clock lead, fast corner | at least 0.35 ns | not kept: memory clocks balanced by setup slack, -0.324 to +0.202 ns | cts-04 |
-| Scan | full scan, eight chains within one flop | 9,640 scan flops in eight chains of 1,205, ring segment first in chain 0 | place-06, `make scan-chains` |
-| Memory BIST on the final netlist | passes | passes on the RTL | bench `test=mbist` |
+| Scan | full scan, eight chains within one flop | 9,640 scan flops in eight chains of 1,205, ring segment first in chain 0; shift through all chains passes on the final netlist | route-02, `make scan-chains`, `make scan-shift` |
+| Equivalence, structure, crossings | pass | pass on the final netlist | route-02 |
+| Memory BIST on the final netlist | passes | see `signoff/pending` | route-02 |
 
 ## Use
 
