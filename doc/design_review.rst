@@ -167,7 +167,8 @@ so the row that rests on it is still open.
        0.097 ns fast at global route. ``cts-03``: the lead cost the macro
        inputs, which come through deep logic, up to 1.9 ns of setup.
        ``cts-04``: macro clocks balanced by setup slack, input hold met by
-       hold repair; the lead of 0.35 ns is not kept (open)
+       hold repair; the lead of 0.35 ns is not kept. ``route-02``: hold
+       -0.578 ns at the fast corner at memory data inputs (open)
    * - B3
      - serious
      - Word-aligned lists hold 1,024 tasks of five successors, 5,120 slots.

@@ -32,7 +32,7 @@ routed database come from `signoff run --only` groups of route-02, each in its o
 | Hold, fast corner | met | -0.578 ns at memory data inputs, 84 endpoints, functional mode | route-02 |
 | Slew and load | Liberty limits | 1,111 pins over the slew limit and 380 over the load limit, slow corner | route-02 |
 | Cells | about 32,000 | 56,492 logic cells in the synthesized netlist, buffers and ties aside, with a 32-entry queue | logic-01, route-02 |
-| Outline and utilization | 1.6 to 1, 52% | 1.6 to 1, 56.87% after routing (1.4674 mm2 of cells, 2.1573 mm2 of macros, 6.3736 mm2 of core) | route-02, `make clock-figures` |
+| Outline and utilization | 1.6 to 1, 52% | 1.6 to 1, 56.87% after routing (1.4674 mm2 of cells, 2.1573 mm2 of macros, 6.3736 mm2 of core); 52% would take a core of 6.97 mm2, 3,340 by 2,087 um | route-02, `make clock-figures` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `scripts/check_floorplan.py` |
 | Routing | no marker, no open or short | 0 router markers after pass 8 | route-02 |
 | Antennas | none | 88 nets over the ratio after detailed routing | route-02 |
