@@ -42,8 +42,9 @@ routed database come from `signoff run --only` groups of route-02, each in its o
 | Clock skew, registers' arrival spread | within sign-off's window | 1.532 ns slow, 1.106 ns fast on the routed wires | route-02, `make clock-figures` |
 | Memory clock lead, fast corner | at least 0.35 ns | not kept: memory clocks balanced by setup slack, -0.324 to +0.202 ns | cts-04 |
 | Scan | full scan, eight chains within one flop | 9,640 scan flops in eight chains of 1,205, ring segment first in chain 0; shift through all chains passes on the final netlist | route-02, `make scan-chains`, `make scan-shift` |
-| Equivalence, structure, crossings | pass | pass on the final netlist | route-02 |
-| Memory BIST on the final netlist | passes | see `signoff/pending` | route-02 |
+| Equivalence, RTL match, structure, crossings | pass | pass on the final netlist | route-02 |
+| Clock slew and port skew | 150 ps, 1.5 ns window | 777 ps at 61 gated registers; ring registers 3.71 ns late in the shift mode | route-02 |
+| Memory BIST on the final netlist | passes | passes, with every other bench run, on the synthesized and the final netlist from four starts (gatesim 24 of 24) | route-02 |
 
 ## Use
 
