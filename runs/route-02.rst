@@ -63,3 +63,42 @@ through the gaps like the data nets (groute-02), so the tree that was balanced o
 parasitics is not balanced on the routed wires.
 
 The flow's own drop analysis after extraction (vectorless) reads 0.84% on VDD and 0.76% on VSS.
+
+Sign-off
+--------
+
+Each group ran with ``signoff run signoff/yeovil_tsu.toml --only GROUP --out build/signoff/GROUP``
+on the final database and GDS.
+
+============  ==============================================================  ========
+Check         Result                                                          Verdict
+============  ==============================================================  ========
+placement     legal, taps in place                                            pass
+grid          every supply pin on its net, one piece, fed from the pins       pass
+antenna       88 nets over the ratio, up to 343.89 against 200                fail
+size          56,492 cells, buffers and ties aside (at most 96,000)             pass
+structure     no latch, loop or stray net but the 17 listed reserved inputs   pass
+equiv         final netlist equal to the synthesized one (scan held off)      pass
+rtl           final netlist matches the RTL                                   pass
+crossings     12 of 12                                                        pass
+gatesim       24 of 24, every run on both netlists, ``mbist`` included        pass
+corners       15 of 15                                                        pass
+parasitics    extracted on every loaded net                                   pass
+sdc           30 of 30                                                        pass
+constrained   26 of 26                                                        pass
+exceptions    3 of 3                                                          pass
+slack         setup -8.019 ns (func, slow), hold -0.578 ns (func, fast)       open
+electrical    1,111 slew and 380 load violations at the slow corner           fail
+clocks        clock slew 777 ps at 61 gated registers, ring port skew 3.71    fail
+              ns in the shift mode
+============  ==============================================================  ========
+
+::
+
+    fail setup/func/slow_1p08V_125C: -8.0192 ns (at least 0), g_bank[2].u_bank.dbe$_SDFF_PN0_/Q to u_ring.u_registers.dbe_task[10]$_SDFFE_PN0P_/D; 6363 of 21520 endpoints miss, by 1.256e+04 ns in all
+    fail hold/func/fast_1p32V_m40C: -0.57821 ns (at least 0), u_ring.u_registers.wdata[1]$_SDFFE_PN0P_/Q to u_xbar.g_memory[2].u_memory.u_macro/A_DIN[14]; 84 of 21512 endpoints miss, by 11.69 ns in all
+    fail slew/func/slow_1p08V_125C: 1111 pins over; worst place48054/A 7.175 ns (at most 2.507), _193291_/B1 7.175 ns (at most 2.507)
+
+The worst setup path runs from bank 2 to the ring's register file across the rows, and the slew
+and load misses sit on the same detoured nets (groute-02). Hold misses are at memory data inputs
+whose clock the slack balancing of cts-04 delayed.
