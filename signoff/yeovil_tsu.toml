@@ -10,7 +10,7 @@ gds = "build/flow/results/ihp-sg13g2/yeovil_tsu/base/6_final.gds"
 # power and drop over the workload's steady window at peak load, with the
 # ring at its signed-off period; the bench's other runs shorten it to 10 ns
 [power]
-workload = "test=workload +ring_ns=50"
+workload = "+test=workload +ring_ns=50"
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
 
