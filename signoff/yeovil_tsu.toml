@@ -8,9 +8,10 @@ odb = "build/flow/results/ihp-sg13g2/yeovil_tsu/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/yeovil_tsu/base/6_final.gds"
 
 # power and drop over the workload's steady window at peak load, with the
-# ring at its signed-off period; the bench's other runs shorten it to 10 ns
+# ring at its signed-off period throughout; the bench's runs shorten it to
+# 10 ns and let it follow clk while memories load
 [power]
-workload = "+test=workload +ring_ns=50"
+workload = "+test=workload +ring_ns=50 +ring_bulk_ns=50"
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
 
