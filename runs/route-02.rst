@@ -76,6 +76,8 @@ Check         Result                                                          Ve
 placement     legal, taps in place                                            pass
 grid          every supply pin on its net, one piece, fed from the pins       pass
 antenna       88 nets over the ratio, up to 343.89 against 200                fail
+routing       router's checker, opens, shorts, wires inside the die           pass
+macros        inside the die, no overlap, on the grid, views agree            pass
 size          56,492 cells, buffers and ties aside (at most 96,000)             pass
 structure     no latch, loop or stray net but the 17 listed reserved inputs   pass
 equiv         final netlist equal to the synthesized one (scan held off)      pass
@@ -102,3 +104,11 @@ clocks        clock slew 777 ps at 61 gated registers, ring port skew 3.71    fa
 The worst setup path runs from bank 2 to the ring's register file across the rows, and the slew
 and load misses sit on the same detoured nets (groute-02). Hold misses are at memory data inputs
 whose clock the slack balancing of cts-04 delayed.
+
+Power and IR did not run to a result. The first two tries stopped on the workload's ring period
+(``period/ring_clk: the workload ... runs ring_clk at 8.696 ns, and the mode func signs it off at
+50 ns``), because the bench shortens the ring to 10 ns and lets it follow ``clk`` while memories
+load. The workload now holds the ring at 50 ns throughout (``[power]`` in the sign-off
+configuration), and that run was started but had not finished when this record was written, so
+the drop, the current density and the grid load map are still to come. DRC and LVS had not
+finished either.

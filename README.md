@@ -34,10 +34,10 @@ routed database come from `signoff run --only` groups of route-02, each in its o
 | Cells | about 32,000 | 56,492 logic cells in the synthesized netlist, buffers and ties aside, with a 32-entry queue | logic-01, route-02 |
 | Outline and utilization | 1.6 to 1, 52% | 1.6 to 1, 56.87% after routing (1.4674 mm2 of cells, 2.1573 mm2 of macros, 6.3736 mm2 of core); 52% would take a core of 6.97 mm2, 3,340 by 2,087 um | route-02, `make clock-figures` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `scripts/check_floorplan.py` |
-| Routing | no marker, no open or short | 0 router markers after pass 8 | route-02 |
+| Routing | no marker, no open or short | 0 router markers after pass 8; sign-off's routing and macro checks pass | route-02 |
 | Antennas | none | 88 nets over the ratio after detailed routing | route-02 |
-| Static IR drop per rail at 1.25 times peak | at most 2% | see `signoff/pending` | route-02 |
-| Electromigration at 1.25 times peak | under half the LEF limits | see `signoff/pending` | `scripts/current_density.py` |
+| Static IR drop per rail at 1.25 times peak | at most 2% | not measured: the power workload ran the ring faster than its signed-off period, and the corrected run did not finish in time | route-02 |
+| Electromigration at 1.25 times peak | under half the LEF limits | not measured, since it reads the IR run's currents | `scripts/current_density.py` |
 | Clock trunk width | at least twice minimum | 0.4 um rule from the pin to the first branch, on the routed wires | route-02, `make clock-trunk` |
 | Clock skew, registers' arrival spread | within sign-off's window | 1.532 ns slow, 1.106 ns fast on the routed wires | route-02, `make clock-figures` |
 | Memory clock lead, fast corner | at least 0.35 ns | not kept: memory clocks balanced by setup slack, -0.324 to +0.202 ns | cts-04 |
