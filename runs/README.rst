@@ -25,7 +25,7 @@ cts-04     1e7a553  clock tree      -0.293           -0.6              +0.050   
 route-01   1e7a553  detailed route  not read         not read          -0.650 groute    0          61,116 iter 0     1.47
 groute-02  fcd6271  global route    -6.510 / -2.430  -4,270 / -1,354   not read         0          n/a               1.47
 place-07   2739838  global route    -2.076 / -7.888  -1,717 / -9,250   not read         0          n/a               1.308
-route-02   c901866  GDS             see record       see record        see record       0          0 after pass 8    1.467
+route-02   c901866  GDS             -8.019           -12,560           -0.578           0          0 after pass 8    1.467
 =========  =======  ==============  ===============  ================  ===============  =========  ================  =========
 
 Records: ``place-01.rst``, ``groute-01.rst``, ``place-02.rst``, ``cts-01.rst``, ``place-03.rst``,
