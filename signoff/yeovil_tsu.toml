@@ -9,9 +9,10 @@ gds = "build/flow/results/ihp-sg13g2/yeovil_tsu/base/6_final.gds"
 
 # power and drop over the workload's steady window at peak load, with the
 # ring at its signed-off period throughout; the bench's runs shorten it to
-# 10 ns and let it follow clk while memories load
+# 10 ns and let it follow clk while memories load; at 50 ns the graph takes
+# 669,259 cycles to load and run, past the bench's default limit of 600,000
 [power]
-workload = "+test=workload +ring_ns=50 +ring_bulk_ns=50"
+workload = "+test=workload +ring_ns=50 +ring_bulk_ns=50 +max_cycles=800000"
 from_ns = "workload_window_start_ns"
 to_ns = "workload_window_end_ns"
 
