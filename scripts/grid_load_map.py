@@ -126,8 +126,10 @@ def main():
 
         loads = []
         missing = []
+        # the power table writes names without the escapes that the database keeps
+        instances = {inst.getName().replace("\\", ""): inst for inst in block.getInsts()}
         for name, milliwatts in power.items():
-            inst = block.findInst(name) or block.findInst(name.replace("\\", ""))
+            inst = instances.get(name.replace("\\", ""))
             if inst is None:
                 missing.append(name)
                 continue
