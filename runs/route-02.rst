@@ -105,10 +105,50 @@ The worst setup path runs from bank 2 to the ring's register file across the row
 and load misses sit on the same detoured nets (groute-02). Hold misses are at memory data inputs
 whose clock the slack balancing of cts-04 delayed.
 
-Power and IR did not run to a result. The first two tries stopped on the workload's ring period
-(``period/ring_clk: the workload ... runs ring_clk at 8.696 ns, and the mode func signs it off at
-50 ns``), because the bench shortens the ring to 10 ns and lets it follow ``clk`` while memories
-load. The workload now holds the ring at 50 ns throughout (``[power]`` in the sign-off
-configuration), and that run was started but had not finished when this record was written, so
-the drop, the current density and the grid load map are still to come. DRC and LVS had not
-finished either.
+Power and IR
+------------
+
+The first two power runs stopped on the workload's ring period (``period/ring_clk: the workload
+... runs ring_clk at 8.696 ns, and the mode func signs it off at 50 ns``), because the bench
+shortens the ring to 10 ns and lets it follow ``clk`` while memories load, and the third on the
+bench's cycle limit (``watchdog: the run took too many cycles`` at 600,001), since with the ring at
+50 ns the graph loads and runs in 669,259 cycles. With ``+max_cycles=800000`` in ``[power]`` both
+groups pass (``signoff run --only power,ir --out build/signoff/power``, commit 5059a85)::
+
+    power total pass 140 mW on the run +test=workload +ring_ns=50 +ring_bulk_ns=50 +max_cycles=800000, mode func, corner typ_1p20V_25C
+    ir drop/VDD pass 0.785 % (at most 1.6), 9.42 mV at delaybuf_29_clk (1518.96, 851.007)
+    ir drop/VSS pass 0.73567 % (at most 1.6), 8.83 mV at hold55623 (1467.56, 854.072)
+
+Of the 140 mW, the memories draw 62.2 mW and the clock network 43.1 mW. The activity window is the
+workload's 1,000 steady cycles, from 5,525,460 to 5,534,156 ns.
+
+``make current-density SIGNOFF_OUT=build/signoff/power`` reads the IR check's currents at 1.25
+times against half the technology LEF's limits. Every via, Metal5 and TopMetal1 segment passes,
+with TopVia1 at 38% and TopMetal1 at 24% of the limit at the taps. Two Metal1 rail segments of VDD
+fail::
+
+    FAIL  VDD Metal1 wires: 435404, worst 0.6 mA/um of 0.5 (120%), 0.44 um wide, at (1536.7, 850.5) to (1538.33, 850.5), 2 over
+
+Both lie under the chain of 62 ``sg13g2_buf_16`` that the tree builder put ahead of the ring clock
+multiplexer's test input (``delaybuf_0_clk`` to ``delaybuf_61_clk``), which also holds the worst
+drop. The same chain makes the ring registers 3.7 ns late in the shift mode (clocks, above).
+
+``make grid-load-map SIGNOFF_OUT=build/signoff/power`` sizes each tap from the instance power::
+
+    140.0 mW, 145.8 mA a rail at 1.25 times and 1.2 V
+    east third 39%
+    north 0.85: 28.2 mA, TopMetal1 3.8 um, Metal5 band 14.1 um each way, 40 TopVia1 cuts
+    balanced taps at 0.30 0.56 0.86
+    grid load map: 0 taps short of their width
+
+The east third draws 39% of the current, against the 60% that the plan estimated, and the largest
+tap current is 28.2 mA, against the 44 mA that the plan sized the taps for. Moving the taps to the
+balanced positions lowers the largest tap current by 0.2 mA only, so the taps stay where they are.
+The 8 um taps, 24 um bands and the strap density keep their sizes: the drop is half of the limit,
+and the narrower straps that the load map allows were not tried in this run.
+
+DRC and LVS
+-----------
+
+LVS passes (``signoff run --only drc,lvs --out build/signoff/decks``, 12 of 12 items, with the
+kit's memories as black boxes). DRC had not finished when this record was written.

@@ -10,8 +10,8 @@ value first, to the least-loaded core. It is implemented flat in IHP SG13G2 at 1
 The design is **not signed off**. The full-size RTL passes every testbench run, and the flow takes
 it through scan stitching, the clock tree, global and detailed routing to a GDS with zero router
 markers (route-02). Sign-off's groups were run on that database, each in its own folder; setup
-misses by 8.0 ns at the slow corner, and the power, IR, DRC and LVS checks have not yet finished
-on it. The memory rows block Metal1 to Metal4 and Metal5 runs east to
+misses by 8.0 ns at the slow corner, power, IR and LVS pass, and the DRC check has not yet
+finished on it. The memory rows block Metal1 to Metal4 and Metal5 runs east to
 west, so nets between the central channel and channels A and B detour through the gaps between
 memory columns, up to 5 mm (groute-02, place-07), and the floorplan has to change before timing can
 close. `signoff/pending` lists the open items with their figures and causes.
@@ -37,8 +37,10 @@ routed database come from `signoff run --only` groups of route-02, each in its o
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `scripts/check_floorplan.py` |
 | Routing | no marker, no open or short | 0 router markers after pass 8; sign-off's routing and macro checks pass | route-02 |
 | Antennas | none | 88 nets over the ratio after detailed routing | route-02 |
-| Static IR drop per rail at 1.25 times peak | at most 2% | not measured: the power workload ran the ring faster than its signed-off period, and the corrected run did not finish in time | route-02 |
-| Electromigration at 1.25 times peak | under half the LEF limits | not measured, since it reads the IR run's currents | `scripts/current_density.py` |
+| Power, peak workload | (no limit) | 140 mW at the typical corner, 62.2 mW of it in the memories and 43.1 mW in the clock network | route-02 |
+| Static IR drop per rail at the workload's current | at most 1.6% (2% at 1.25 times) | 0.785% VDD, 0.736% VSS | route-02 |
+| Electromigration at 1.25 times peak | under half the LEF limits | 2 Metal1 rail segments of VDD at 120%, under the tree builder's delay chain ahead of the ring clock multiplexer; every via, Metal5 and TopMetal1 segment passes | route-02, `make current-density` |
+| Taps and bands from the load map | each tap wide enough | largest tap 28.2 mA at 1.25 times, needing 3.8 um of TopMetal1 and 40 TopVia1 cuts against the 8 um taps | route-02, `make grid-load-map` |
 | Clock trunk width | at least twice minimum | 0.4 um rule from the pin to the first branch, on the routed wires | route-02, `make clock-trunk` |
 | Clock skew, registers' arrival spread | within sign-off's window | 1.532 ns slow, 1.106 ns fast on the routed wires | route-02, `make clock-figures` |
 | Memory clock lead, fast corner | at least 0.35 ns | not kept: memory clocks balanced by setup slack, -0.324 to +0.202 ns | cts-04 |
