@@ -113,10 +113,13 @@ proc register_floor {inst corner} {
 # evenly along the path, first across and then up or down, the last one
 # beside the memory's clock pins
 proc build_memory_chain {memory target name} {
+  return [build_clock_chain [memory_clock_iterms $memory] [$memory getName] $target $name]
+}
+
+proc build_clock_chain {pins label target name} {
   global taps stage_length stage_delay buffer_master
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set pins [memory_clock_iterms $memory]
   set sum_x 0.0
   set sum_y 0.0
   foreach pin $pins {
@@ -161,7 +164,7 @@ proc build_memory_chain {memory target name} {
     }
   }
   if {$best eq ""} {
-    utl::warn FLW 932 "no tree net meets [format %.3f $target] ns for [$memory getName], the earliest is taken"
+    utl::warn FLW 932 "no tree net meets [format %.3f $target] ns for $label, the earliest is taken"
     set best $earliest
   }
   lassign $best net estimate distance stages tap_x tap_y
@@ -179,10 +182,10 @@ proc build_memory_chain {memory target name} {
       set x $pin_x
       set y [expr {$tap_y + ($pin_y > $tap_y ? 1 : -1) * ($travel - $across)}]
     }
-    set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_${name}_$stage]
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_chain_${name}_$stage]
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
-    set output_net [odb::dbNet_create $block clknet_memory_${name}_$stage]
+    set output_net [odb::dbNet_create $block clknet_chain_${name}_$stage]
     $output_net setSigType CLOCK
     [$buffer findITerm A] connect $driver_net
     [$buffer findITerm X] connect $output_net
@@ -192,7 +195,7 @@ proc build_memory_chain {memory target name} {
   foreach pin $pins {
     $pin connect $driver_net
   }
-  utl::info FLW 933 "[$memory getName]: tap [$net getName], [format %.0f $distance] um, $stages buffers, estimate [format %.3f $estimate] ns against [format %.3f $target] ns"
+  utl::info FLW 933 "$label: tap [$net getName], [format %.0f $distance] um, $stages buffers, estimate [format %.3f $estimate] ns against [format %.3f $target] ns"
   return $chain
 }
 
@@ -303,6 +306,32 @@ for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 }
+
+# ring clock in test mode
+# the multiplexer's test input is fed so that the ring registers reach the
+# mean arrival of the clk registers at the fast corner, which is where the
+# chain delays are counted
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+proc mean_latency {latencies clock corner} {
+  set times {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    if {[dict exists $corners $corner]} {
+      lappend times [expr {[dict get $corners $corner] * 1e9}]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set ring_mux [$::ring_test_clock_pin getInst]
+set ring_input [lindex [[sta::find_pin [[$ring_mux findITerm A0] getName]] vertices] 0]
+set ring_input_arrival [expr {[dict get [::clock_arrival::at_vertex $ring_input rise] ring_clk fast] * 1e9}]
+set ring_tree [expr {[mean_latency $latencies ring_clk fast] - $ring_input_arrival}]
+set ring_target [expr {[mean_latency $latencies clk fast] - $ring_tree}]
+utl::info FLW 940 "ring tree [format %.3f $ring_tree] ns from the multiplexer input, test clock aimed at [format %.3f $ring_target] ns"
+build_clock_chain [list $::ring_test_clock_pin] [$ring_mux getName] $ring_target ring
+global_connect
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
 
 # trunk rule
 # double width and double spacing from the clk pin to the first branch
