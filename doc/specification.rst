@@ -423,8 +423,9 @@ Floorplan
 
 The outline follows from the macro area, an estimate of the cell area and the
 required 52% utilization (cells and macros over the core) at an aspect ratio of
-1.6. The outline is fixed at RTL freeze from the measured area, and the row and
-channel sizes below are rescaled with it.
+1.6. The outline is fixed at RTL freeze from the measured area. The cell area
+after routing (route-02) is larger than the estimate, so the present core is
+at 56.9%.
 
 .. list-table::
    :header-rows: 1
@@ -446,14 +447,17 @@ channel sizes below are rescaled with it.
      - 2.157 mm2
      - 8 x 0.1501 + 4 x 0.1507 + 4 x 0.0885
    * - Cell area after scan, tree and repair
-     - 0.95 mm2 (estimate)
-     - about 32,600 cells
+     - 1.16 mm2 (estimate), 1.467 mm2 measured
+     - first synthesis plus scan and 15% for tree and repair; route-02
    * - Core area
-     - 5.98 mm2 (estimate)
-     - (2.157 + 0.95) / 0.52
+     - 6.374 mm2
+     - (2.157 + 1.16) / 0.52
    * - Core width x height
-     - 3,092 x 1,933 um (estimate)
-     - height = sqrt(5.98 / 1.6)
+     - 3,193.44 x 1,995.84 um
+     - height = sqrt(6.374 / 1.6), in whole sites and rows
+   * - Core at 52% of the measured area
+     - 6.97 mm2, 3,340 x 2,087 um
+     - (2.157 + 1.467) / 0.52, set at RTL freeze
    * - Bank row width
      - 2,657 um
      - 402.61 + 784.48 + 784.48 + 685.49
@@ -461,11 +465,11 @@ channel sizes below are rescaled with it.
      - 219.77 um
      - the taller 2P macros
    * - Free width in a row
-     - 435 um (estimate)
-     - 3,092 - 2,657
+     - 536 um
+     - 3,193.44 - 2,657.06
    * - Height left for channels
-     - 1,054 um (estimate)
-     - 1,933 - 4 x 219.77
+     - 1,117 um
+     - 1,995.84 - 4 x 219.77
 
 The macros keep orientation R0 (pins south) or MX (pins north), because their
 pins are on Metal2 along one long edge. Each bank is one row with I, D, S and C
@@ -489,8 +493,8 @@ macros, since the macros block Metal1 to Metal4.
    south strip: ring, BIST, reset synchronizers, clock entry
    south   ring, test and clock pins, TopMetal1 taps, three per rail
 
-The channel heights share out the 1,054 um by the logic they hold, at a cell
-area of about 29 um2 each including scan and repair (estimate).
+The central channel takes 580 um, and the rest of the 1,117 um goes 13 : 17 :
+17 to the south strip and channels B and A, in whole rows.
 
 .. list-table::
    :header-rows: 1
@@ -499,25 +503,23 @@ area of about 29 um2 each including scan and repair (estimate).
    * - Region
      - Height
      - Contents
-     - Cell density (estimate)
+     - Utilization after placement (place-06)
    * - Channel A
-     - 180 um
-     - Bank 0 and bank 1 logic, about 6,600 cells
-     - 35%
+     - 196.56 um
+     - Bank 0 and bank 1 logic
+     - 11.3%
    * - Central channel
      - 580 um
-     - Intake, successor reader, crossbar, ready queue, dispatch, about 15,800
-       cells
-     - 26%
+     - Intake, successor reader, crossbar, ready queue, dispatch
+     - 54.7%
    * - Channel B
-     - 180 um
+     - 192.78 um
      - Bank 2 and bank 3 logic
-     - 35%
+     - 37.9%
    * - South strip
-     - 114 um
-     - Ring, BIST sequencer, reset synchronizers, clock entry, about 3,700
-       cells
-     - 31%
+     - 147.42 um
+     - Ring, BIST sequencer, reset synchronizers, clock entry
+     - 0.4%
 
 The central channel is sized for the ready queue rather than by density. The
 queue and dispatch need about 0.62 mm2 at a placeable density, so they run
@@ -525,10 +527,21 @@ west from the dispatch pins along bank 2 for about 1,000 um. The successor
 reader and crossbar sit under the S to C gap along bank 1, and the intake at the
 west end beside the completion pins.
 
-The free width of 435 um is split into the west margin (45 um), the I to D gap
-(60 um), the D to S gap (80 um, the clock trunk), the S to C gap (200 um, the
-crossbar's lanes to all four banks) and the east margin (50 um). Every SRAM
-output bit is captured by a flop within about 100 um of its pin.
+The free width of 536 um is split into the west margin (80 um), the I to D gap
+(91 um), the D to S gap (107 um, the clock trunk), the S to C gap (161 um, the
+crossbar's lanes to all four banks) and the east margin (97 um). The memories'
+keep-outs reach across the gaps, so the gaps hold no cells and carry wires only.
+Every SRAM output bit is captured by a flop within about 100 um of its pin.
+
+The placer does not keep each unit in the channel that the plan gives it. In
+route-02, 968 of bank 1's 1,713 named cells and 814 of bank 0's stand in the
+central channel, and the nets between the central channel and channels A and B
+cross the rows of banks 1 and 2 mostly over the D and S memories, where only the
+D to S gap lies. Global routing detours them through the other gaps, up to 5 mm,
+and setup misses by about 8 ns after routing (groute-02, route-02). Fences for
+the bank logic (place-07), a D to S gap of half the free width (place-08) and
+banks 1 and 2 turned to face the central channel (place-09) did not shorten the
+worst paths, and the floorplan above stays until a cure is found.
 
 The completion pins are placed on the west edge and the dispatch pins on the
 east edge, both within the span of the central channel. The ring, test, clock
@@ -565,7 +578,13 @@ early gate's clock pin brings its registers to the mean arrival of all
 registers (``flow/cts_repair.tcl``).
 
 ``ring_clk`` enters at the south edge and serves only the ring station in the
-south strip, behind ``tsu_clock_mux``.
+south strip, behind ``tsu_clock_mux``. In test mode the multiplexer passes
+``clk`` to the ring tree. Its ``clk`` input is taken off the net while the tree
+is built and then fed by a chain of buffers from a tree net, aimed so that the
+ring registers reach the mean arrival of the ``clk`` registers at the fast
+corner. Left on the net, the tree builder delayed that input to the registers'
+arrival with 62 large buffers, and the ring tree came on top, so the ring
+registers arrived 3.7 ns after the rest in the shift mode (route-02).
 
 Power grid
 ==========
