@@ -12,8 +12,8 @@ the row.
 Every testbench run named passes on the RTL. Flow runs are named as in the run
 table, where the records are kept. The current netlist has been taken through
 placement, the clock tree, global routing and detailed routing (``place-06``,
-``cts-04``, ``route-01``, ``route-02``). IR analysis has not been run on it yet,
-so the row that rests on it is still open.
+``cts-04``, ``route-01``, ``route-02``), and the power, IR and current-density
+checks have been run on route-02.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +157,11 @@ so the row that rests on it is still open.
        19.2.
      - East taps of at least 6 um TopMetal1, 63 TopVia1 cuts, 22 um of Metal5
        each way, about a quarter of the east third in TopMetal1
-     - IR analysis, not run yet
+     - ``route-02``: the east third draws 39% of the current, the largest
+       tap 28.2 mA at 1.25 times (3.8 um of TopMetal1, 40 TopVia1 cuts),
+       drop 0.785% against 1.6%, every via, Metal5 and TopMetal1 segment
+       within half the LEF limits; two Metal1 rail segments at 120% under
+       the tree builder's delay chain (open)
    * - B2
      - serious
      - A macro clock lead of 0.5 ns at slow is about 0.27 ns at fast, against
@@ -189,7 +193,9 @@ so the row that rests on it is still open.
      - ``place-01``, ``groute-01``. ``groute-02``, ``place-07``: nets from
        the central channel across the D and S memories of banks 1 and 2
        detour through the gaps, up to 5 mm, and setup at global route
-       reads -6.5 ns; fences on the bank logic did not help (open)
+       reads -6.5 ns; fences on the bank logic (``place-07``), a wider D to
+       S gap (``place-08``) and banks 1 and 2 turned to the central channel
+       (``place-09``) did not help (open)
    * - S1
      - serious
      - With the queue full, parked tasks come back last in first out within a
