@@ -9,12 +9,15 @@ value first, to the least-loaded core. It is implemented flat in IHP SG13G2 at 1
 
 The design is **not signed off**. The full-size RTL passes every testbench run, and the flow takes
 it through scan stitching, the clock tree, global and detailed routing to a GDS with zero router
-markers (route-02). Sign-off's groups were run on that database, each in its own folder; setup
+markers (route-02). Sign-off's groups were run on that database, each in its own folder. Setup
 misses by 8.0 ns at the slow corner, power, IR and LVS pass, and the DRC check has not yet
-finished on it. The memory rows block Metal1 to Metal4 and Metal5 runs east to
-west, so nets between the central channel and channels A and B detour through the gaps between
-memory columns, up to 5 mm (groute-02, place-07), and the floorplan has to change before timing can
-close. `signoff/pending` lists the open items with their figures and causes.
+finished on it. The memory rows block Metal1 to Metal4 and Metal5 runs east to west, so nets
+between the central channel and channels A and B detour through the gaps between memory columns,
+up to 5 mm (groute-02). Setup repair after global routing, fences for the bank logic, a wider gap
+between the D and S memories and banks 1 and 2 turned to face the central channel did not shorten
+the worst paths (groute-02, place-07, place-08, place-09), so route-02 stays the best routed
+database and setup stays open. `signoff/pending` lists the open items with their figures and
+causes.
 
 ## Targets
 
