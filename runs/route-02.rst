@@ -150,5 +150,14 @@ and the narrower straps that the load map allows were not tried in this run.
 DRC and LVS
 -----------
 
-LVS passes (``signoff run --only drc,lvs --out build/signoff/decks``, 12 of 12 items, with the
-kit's memories as black boxes). DRC had not finished when this record was written.
+Both pass (``signoff run --only drc,lvs --out build/signoff/decks``, commit d765a7b's
+configuration)::
+
+    PASS  lvs          12 of 12 items passed, 3326 s
+    PASS  drc          3 of 3 items passed, 10860 s
+    lvs top/yeovil_tsu pass compared 283532 instances, 91450 nets and 126 ports
+    drc deck pass ran 862 KLayout rules
+
+The kit's memories are black boxes in both, and sign-off notes that density was not checked. The
+stricter antenna deck that ``signoff help closing`` describes for the memories' inputs was not
+run.

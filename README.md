@@ -10,8 +10,7 @@ value first, to the least-loaded core. It is implemented flat in IHP SG13G2 at 1
 The design is **not signed off**. The full-size RTL passes every testbench run, and the flow takes
 it through scan stitching, the clock tree, global and detailed routing to a GDS with zero router
 markers (route-02). Sign-off's groups were run on that database, each in its own folder. Setup
-misses by 8.0 ns at the slow corner, power, IR and LVS pass, and the DRC check has not yet
-finished on it. The memory rows block Metal1 to Metal4 and Metal5 runs east to west, so nets
+misses by 8.0 ns at the slow corner, and power, IR, DRC and LVS pass. The memory rows block Metal1 to Metal4 and Metal5 runs east to west, so nets
 between the central channel and channels A and B detour through the gaps between memory columns,
 up to 5 mm (groute-02). Setup repair after global routing, fences for the bank logic, a wider gap
 between the D and S memories and banks 1 and 2 turned to face the central channel did not shorten
@@ -39,6 +38,7 @@ routed database come from `signoff run --only` groups of route-02, each in its o
 | Outline and utilization | 1.6 to 1, 52% | 1.6 to 1, 56.87% after routing (1.4674 mm2 of cells, 2.1573 mm2 of macros, 6.3736 mm2 of core); 52% would take a core of 6.97 mm2, 3,340 by 2,087 um | route-02, `make clock-figures` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `scripts/check_floorplan.py` |
 | Routing | no marker, no open or short | 0 router markers after pass 8; sign-off's routing and macro checks pass | route-02 |
+| DRC and LVS | no error, no waiver | both pass (862 KLayout rules; 283,532 instances and 91,450 nets compared), memories as black boxes; density not checked by sign-off | route-02 |
 | Antennas | none | 88 nets over the ratio after detailed routing | route-02 |
 | Power, peak workload | (no limit) | 140 mW at the typical corner, 62.2 mW of it in the memories and 43.1 mW in the clock network | route-02 |
 | Static IR drop per rail at the workload's current | at most 1.6% (2% at 1.25 times) | 0.785% VDD, 0.736% VSS | route-02 |
