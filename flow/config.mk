@@ -101,9 +101,11 @@ export POST_GLOBAL_ROUTE_TCL = flow/hooks/routed_checks.tcl
 # over an hour on the tree's 2,100 failing endpoints; routed_checks.tcl
 # repairs slew, load and hold instead
 export SKIP_INCREMENTAL_REPAIR = 1
-# fill goes in before detailed routing and leaves no room for diodes after
-# it (DPL-0036 in cts-01), so there is no repair after detailed routing
+# fill goes in before detailed routing and leaves no room for the flow's
+# diodes after it (DPL-0036 in cts-01); detail_route_antennas.tcl takes out
+# the fill near the failing nets for its own repair instead
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = flow/hooks/detail_route_antennas.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_DETAIL_ROUTE_TCL = flow/hooks/detail_route_prepare.tcl
 # detailed routing ends after 12 passes; the markers that remain then are

@@ -8,31 +8,32 @@ cell holds two figures, they are before and after the change that the run decide
 after the tree and at global route (cts-01), or on route-01's global route and after setup repair
 there (groute-02), or on placement and global-route parasitics (place-07, place-08, place-09, the variant that reached a global route in each).
 
-=========  =======  ==============  ===============  ================  ===============  =========  ================  =========
-Run        Commit   Stage reached   WNS (ns)         TNS (ns)          Hold (ns)        Overflow   DRC               Cells mm2
-=========  =======  ==============  ===============  ================  ===============  =========  ================  =========
-place-01   28c3063  placement       -9.64            -15,699           -0.39 ideal      not run    n/a               0.982
-groute-01  a2981c8  global route    -20.33 / -6.75   -27,558 / -5,260  -0.48 / -0.15    7,242 / 0  n/a               0.84
-place-02   b26d45c  placement       -2.919           -5,324            -0.302 ideal     0          n/a               1.266
-cts-01     b26d45c  detailed route  -4.189 / -8.772  -6,485 / -10,387  +0.052 / -0.308  0          0, then DPL-0036  about 1.3
-place-03   0c06d40  placement       -0.515           -32.5             -0.401 ideal     not run    n/a               1.27
-place-04   9f6db83  placement       -0.541           -52.0             -0.333 ideal     not run    n/a               1.25
-place-05   672c6d4  placement       -0.169           -0.8              -0.129 ideal     not run    n/a               1.239
-cts-02     672c6d4  clock tree      -1.005           -20.7             +0.052           not run    n/a               about 1.34
-place-06   62ee97f  placement       -0.114           -1.5              not read         not run    n/a               1.27
-cts-03     8342d80  global route    -1.158           -33.0             +0.040           0          n/a               1.42
-cts-04     1e7a553  clock tree      -0.293           -0.6              +0.050           0          n/a               1.43
-route-01   1e7a553  detailed route  not read         not read          -0.650 groute    0          61,116 iter 0     1.47
-groute-02  fcd6271  global route    -6.510 / -2.430  -4,270 / -1,354   not read         0          n/a               1.47
-place-07   2739838  global route    -2.076 / -7.888  -1,717 / -9,250   not read         0          n/a               1.308
-route-02   c901866  GDS             -8.019           -12,560           -0.578           0          0 after pass 8    1.467
-place-08   5059a85  global route    -0.292           -3.5              not read         GRT-0116   n/a               not read
-place-09   5059a85  global route    -0.164 / -8.410  -0.5 / -8,994     not read         0          n/a               not read
-=========  =======  ==============  ===============  ================  ===============  =========  ================  =========
+==========  =======  ==============  ===============  ================  ===============  =========  ================  =========
+Run         Commit   Stage reached   WNS (ns)         TNS (ns)          Hold (ns)        Overflow   DRC               Cells mm2
+==========  =======  ==============  ===============  ================  ===============  =========  ================  =========
+place-01    28c3063  placement       -9.64            -15,699           -0.39 ideal      not run    n/a               0.982
+groute-01   a2981c8  global route    -20.33 / -6.75   -27,558 / -5,260  -0.48 / -0.15    7,242 / 0  n/a               0.84
+place-02    b26d45c  placement       -2.919           -5,324            -0.302 ideal     0          n/a               1.266
+cts-01      b26d45c  detailed route  -4.189 / -8.772  -6,485 / -10,387  +0.052 / -0.308  0          0, then DPL-0036  about 1.3
+place-03    0c06d40  placement       -0.515           -32.5             -0.401 ideal     not run    n/a               1.27
+place-04    9f6db83  placement       -0.541           -52.0             -0.333 ideal     not run    n/a               1.25
+place-05    672c6d4  placement       -0.169           -0.8              -0.129 ideal     not run    n/a               1.239
+cts-02      672c6d4  clock tree      -1.005           -20.7             +0.052           not run    n/a               about 1.34
+place-06    62ee97f  placement       -0.114           -1.5              not read         not run    n/a               1.27
+cts-03      8342d80  global route    -1.158           -33.0             +0.040           0          n/a               1.42
+cts-04      1e7a553  clock tree      -0.293           -0.6              +0.050           0          n/a               1.43
+route-01    1e7a553  detailed route  not read         not read          -0.650 groute    0          61,116 iter 0     1.47
+groute-02   fcd6271  global route    -6.510 / -2.430  -4,270 / -1,354   not read         0          n/a               1.47
+place-07    2739838  global route    -2.076 / -7.888  -1,717 / -9,250   not read         0          n/a               1.308
+route-02    c901866  GDS             -8.019           -12,560           -0.578           0          0 after pass 8    1.467
+place-08    5059a85  global route    -0.292           -3.5              not read         GRT-0116   n/a               not read
+place-09    5059a85  global route    -0.164 / -8.410  -0.5 / -8,994     not read         0          n/a               not read
+antenna-01  4871f45  detailed route  not read         not read          not read         0          0 after re-route  1.467
+==========  =======  ==============  ===============  ================  ===============  =========  ================  =========
 
 Records: ``place-01.rst``, ``groute-01.rst``, ``place-02.rst``, ``cts-01.rst``, ``place-03.rst``,
 ``place-04.rst``, ``place-05.rst``, ``cts-02.rst``, ``place-06.rst``, ``cts-03.rst``, ``cts-04.rst``,
-``route-01.rst``, ``groute-02.rst``, ``place-07.rst``, ``route-02.rst``, ``place-08.rst``, ``place-09.rst``, ``logic-01.rst``. Cell counts by unit and the choice of the ready-queue depth are
+``route-01.rst``, ``groute-02.rst``, ``place-07.rst``, ``route-02.rst``, ``place-08.rst``, ``place-09.rst``, ``antenna-01.rst``, ``logic-01.rst``. Cell counts by unit and the choice of the ready-queue depth are
 in ``cells.rst``. The cts-01 run started from the place-02 database, before the RTL timing fixes,
 to bring up the later stages. Its detailed routing reached zero markers and then stopped in the
 antenna repair after it, so no routed database was saved.
