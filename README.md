@@ -39,7 +39,7 @@ routed database come from `signoff run --only` groups of route-02, each in its o
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `scripts/check_floorplan.py` |
 | Routing | no marker, no open or short | 0 router markers after pass 8; sign-off's routing and macro checks pass | route-02 |
 | DRC and LVS | no error, no waiver | both pass (862 KLayout rules; 283,532 instances and 91,450 nets compared), memories as black boxes; density not checked by sign-off | route-02 |
-| Antennas | none | 88 nets over the ratio after detailed routing | route-02 |
+| Antennas | none | 88 nets over the ratio after detailed routing; one round of the repair after detailed routing took route-02's wires to 5, not yet through sign-off | route-02, antenna-01 |
 | Power, peak workload | (no limit) | 140 mW at the typical corner, 62.2 mW of it in the memories and 43.1 mW in the clock network | route-02 |
 | Static IR drop per rail at the workload's current | at most 1.6% (2% at 1.25 times) | 0.785% VDD, 0.736% VSS | route-02 |
 | Electromigration at 1.25 times peak | under half the LEF limits | 2 Metal1 rail segments of VDD at 120%, under the tree builder's delay chain ahead of the ring clock multiplexer; every via, Metal5 and TopMetal1 segment passes | route-02, `make current-density` |
