@@ -583,7 +583,7 @@ south strip, behind ``tsu_clock_mux``. In test mode the multiplexer passes
 is built and then fed by a chain of buffers from a tree net, aimed so that the
 ring registers reach the mean arrival of the ``clk`` registers at the fast
 corner. Left on the net, the tree builder delayed that input to the registers'
-arrival with 62 large buffers, and the ring tree came on top, so the ring
+arrival with a chain of 40 large buffers, and the ring tree came on top, so the ring
 registers arrived 3.7 ns after the rest in the shift mode (route-02).
 
 Power grid

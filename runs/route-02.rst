@@ -129,9 +129,9 @@ fail::
 
     FAIL  VDD Metal1 wires: 435404, worst 0.6 mA/um of 0.5 (120%), 0.44 um wide, at (1536.7, 850.5) to (1538.33, 850.5), 2 over
 
-Both lie under the chain of 62 ``sg13g2_buf_16`` that the tree builder put ahead of the ring clock
-multiplexer's test input (``delaybuf_0_clk`` to ``delaybuf_61_clk``), which also holds the worst
-drop. The same chain makes the ring registers 3.7 ns late in the shift mode (clocks, above).
+Both lie under the chain of 40 ``sg13g2_buf_16`` that the tree builder put ahead of the ring clock
+multiplexer's test input (``delaybuf_61_clk`` and the 39 ahead of it, behind
+``clkbuf_leaf_79_clk``), which also holds the worst drop. The same chain makes the ring registers 3.7 ns late in the shift mode (clocks, above).
 
 ``make grid-load-map SIGNOFF_OUT=build/signoff/power`` sizes each tap from the instance power::
 
