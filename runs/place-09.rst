@@ -86,5 +86,5 @@ the logic beside the memory and the logic that feeds the crossbar and the queue.
 Not run
 -------
 
-The tree, detailed routing and extracted timing were not run on any variant. variant A and variant C were
+The tree, detailed routing and extracted timing were not run on any variant. Variants A and C were
 stopped after global placement, and the tree that was started on variant D was stopped.
