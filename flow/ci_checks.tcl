@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/parasitics.tcl
 
 set block [ord::get_db_block]
 set failures {}

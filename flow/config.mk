@@ -112,5 +112,13 @@ export PRE_DETAIL_ROUTE_TCL = flow/hooks/detail_route_prepare.tcl
 export DETAILED_ROUTE_END_ITERATION = 12
 
 # repair
+# the flow estimates wires with sign-off's via resistance and corner
+# capacitance; repair_design keeps a fifth of each slew and load limit in
+# hand for the nets that legalization, the incremental route, the diodes and
+# detailed routing change after the last repair (route-05: 257 slew and 64
+# load misses at sign-off)
+export LAYER_PARASITICS_FILE = flow/parasitics.tcl
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05

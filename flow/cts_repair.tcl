@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/parasitics.tcl
 source flow/hooks/clock_common.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]

@@ -1,7 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_2_cts_repair.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/parasitics.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # hold in shift mode: test_mode clocks the ring registers from clk and

@@ -1,17 +1,42 @@
-# slew, load, setup and hold repair on global-route parasitics
-# the setup repair stopped on its own after 1,800 iterations and 12 minutes
-# in route-05; -max_iterations does not bound the iteration count that the
-# repair prints, which passed 4,000 in a repair on the routed database
+# slew, load, setup and hold repair on global-route parasitics, in the
+# flow's order: repair_design with the routes closed, legalization and the
+# incremental route of the nets that it changed, then setup and hold
+#
+# in route-05 repair_design ran with the incremental route open and took 38
+# of the hook's 71 minutes; the setup repair stopped on its own after 1,800
+# iterations and 12 minutes there (-max_iterations does not bound the
+# iteration count that the repair prints, which passed 4,000 in a repair on
+# the routed database); legalization, the incremental route and the diodes
+# then took the worst slack from -0.306 to -1.143 ns, so a second round of
+# repairs follows the antenna repair
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design_helper
-repair_timing_helper -setup -max_iterations 2000
-repair_timing_helper -hold
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 
+proc routed_repair_round {round} {
+  estimate_parasitics -global_routing
+  repair_design_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design_$round.rpt
+
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing_helper -setup -max_iterations 2000
+  repair_timing_helper -hold
+  detailed_placement
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing_$round.rpt
+  estimate_parasitics -global_routing
+  puts "routed repair round $round:"
+  report_worst_slack -max -digits 3
+  report_tns -digits 1
+  report_worst_slack -min -digits 3
+}
+
+routed_repair_round 1
+repair_antennas -iterations 5 -ratio_margin 30
+routed_repair_round 2
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
