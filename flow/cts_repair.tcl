@@ -12,6 +12,8 @@ source $::env(FUNCTIONAL_SDC)
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+source flow/hooks/clock_far_sinks.tcl
+
 # clock gate delays
 # the tree builder gives the branches behind the queue's clock gates about
 # 0.8 ns less insertion delay than the rest, which shortens every path into
