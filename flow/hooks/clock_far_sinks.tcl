@@ -84,4 +84,6 @@ foreach sink $far_sinks {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+# the clock arrival helpers read the timing graph without updating it
+sta::worst_slack_cmd max
 utl::info FLW 960 "far clock sinks: [llength $far_sinks] register pins over $::far_sink_limit um from their driver, $far_buffers buffers"
