@@ -119,7 +119,12 @@ utl::info FLW 950 "clock gates: [llength $gates], $inserted delay buffers, gated
 # that the repair reaches the data paths, and are reported as they are
 set gate_enables [get_pins -of_objects [get_cells -hier *u_gate] -filter "name == GATE"]
 set_false_path -setup -to $gate_enables
+# the worst fifth of the failing endpoints only: with all of them, route-06's
+# first try ran 880 iterations in 37 minutes, the worst slack unchanged
+# from the 100th on; the hook after global routing repairs them all
+set ::env(TNS_END_PERCENT) 20
 repair_timing_helper -setup
+unset ::env(TNS_END_PERCENT)
 source $::env(FUNCTIONAL_SDC)
 repair_timing_helper -hold
 detailed_placement
