@@ -35,7 +35,7 @@ early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_CI)
 
 # scan chains and shift on the final netlist, and the four-state reset check
-SCAN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+SCAN_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 
 scan-chains:
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) --work build/scan/chains
@@ -56,7 +56,7 @@ xcheck-case:
 
 # own layout figures on the final database: trunk width, utilization, skew
 # and insertion per corner, and supply current density from sign-off's IR run
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 # the 52% target of the outline fixed at RTL freeze, and one point for the
 # buffers of the timing repair after routing
 UTILIZATION_MAX = 53
@@ -66,7 +66,7 @@ clock-trunk:
 
 clock-figures:
 	for corner in slow fast; do \
-	  ODB=$(FINAL_ODB) SDC=$(FLOW_RESULTS)/6_final.sdc SPEF=$(FLOW_RESULTS)/6_final.spef CORNER=$$corner \
+	  ODB=$(FINAL_ODB) SDC=$(FINAL_RESULTS)/6_final.sdc SPEF=$(FINAL_RESULTS)/6_final.spef CORNER=$$corner \
 	    UTILIZATION_MAX=$(UTILIZATION_MAX) openroad -exit -threads 2 scripts/clock_figures.tcl || exit 1; \
 	done
 
@@ -94,7 +94,7 @@ own-cases:
 
 # the layout picture for the README, from the final GDS
 picture:
-	$(PYTHON_EXE) scripts/render_layout.py $(FLOW_RESULTS)/6_final.gds runs/layout.png --width 1200
+	$(PYTHON_EXE) scripts/render_layout.py $(FINAL_RESULTS)/6_final.gds runs/layout.png --width 1200
 
 docs:
 	for file in doc/*.rst runs/*.rst; do rst2html.py --halt=warning $$file > /dev/null || exit 1; done

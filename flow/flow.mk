@@ -4,8 +4,9 @@ CI_WORK = build/ci
 ORFS_RESULTS = results/ihp-sg13g2/yeovil_tsu/base
 
 FLOW_RESULTS = $(FLOW_WORK)/$(ORFS_RESULTS)
+FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/yeovil_tsu/eco
 
-.PHONY: synth floorplan place cts route finish views check-floorplan ci-flow check-floorplan-case
+.PHONY: synth floorplan place cts route finish eco views check-floorplan ci-flow check-floorplan-case
 
 synth:
 	$(ORFS) WORK_HOME=$(FLOW_WORK) synth
@@ -74,20 +75,35 @@ ci-flow:
 check-floorplan-case:
 	! python3 scripts/check_floorplan.py --config flow/config.mk --def tests/cases/floorplan_bad/placed.def
 
+# timing ECO on the routed database, in a flow variant of its own: load,
+# slew, setup and hold repair on sign-off's extraction of the routed base
+# database, then the changed nets routed again; the flow's own repairs run on
+# estimates without the 12% extra capacitance of sign-off's slow corner
+ECO_INPUT = build/signoff/eco_input
+ECO_SETUP_ITERATIONS = 2000
+
+eco: finish
+	signoff run $(SIGNOFF_CONFIG) -j 2 -D variant=base --only parasitics --out $(ECO_INPUT)
+	mkdir -p $(FINAL_RESULTS)
+	$(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco ECO_SOURCE=$(FLOW_RESULTS) \
+	  ECO_PARASITICS=$(ECO_INPUT)/parasitics ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) \
+	  run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco do-6_report do-gds
+
 # hand-off views in build/views: GDS, netlist, SPEF and SDC from the final
 # stage, LEF and Liberty from the abstract step, one session per corner,
 # because with both corners loaded the fast view takes the slow corner's
 # clock-to-output
 VIEWS = build/views
 
-views: finish
+views: eco
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-	  $(ORFS) WORK_HOME=$(FLOW_WORK) CORNERS=$$corner do-generate_abstract || exit 1; \
-	  cp $(FLOW_RESULTS)/yeovil_tsu_$$corner.lib $(VIEWS)/ || exit 1; \
+	  $(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(FINAL_RESULTS)/yeovil_tsu_$$corner.lib $(VIEWS)/ || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/yeovil_tsu.lef $(VIEWS)/
-	cp $(FLOW_RESULTS)/6_final.gds $(VIEWS)/yeovil_tsu.gds
-	cp $(FLOW_RESULTS)/6_final.v $(VIEWS)/yeovil_tsu.v
-	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS)/yeovil_tsu.spef
-	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS)/yeovil_tsu.sdc
+	cp $(FINAL_RESULTS)/yeovil_tsu.lef $(VIEWS)/
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/yeovil_tsu.gds
+	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/yeovil_tsu.v
+	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/yeovil_tsu.spef
+	cp $(FINAL_RESULTS)/6_final.sdc $(VIEWS)/yeovil_tsu.sdc

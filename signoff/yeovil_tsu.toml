@@ -2,6 +2,11 @@ include = "signoff/yeovil_tsu.limits.toml"
 design = "design.json"
 patience = 4
 
+# the final layout is the timing ECO's; the ECO itself reads the parasitics
+# of the routed base database (-D variant=base)
+[vars]
+variant = "eco"
+
 # the kit's extra rules are left out, as a release of over 10,000 cells
 # leaves them out; route-02's DRC with them ran 862 rules in three hours
 # and passed
@@ -10,8 +15,8 @@ extra_rules = false
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/yeovil_tsu/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/yeovil_tsu/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/yeovil_tsu/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/yeovil_tsu/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/yeovil_tsu/$variant/6_final.gds"
 
 # power and drop over the workload's steady window at peak load, with the
 # ring at its signed-off period throughout; the bench's runs shorten it to
