@@ -32,13 +32,33 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_signature $net]
 }
 
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
 # load, slew, setup and hold repair with the fill taken out
 remove_fillers
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+# only new and resized cells move in legalization: the rest is locked
+# around it, so that the routes of untouched nets stay
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+utl::info FLW 981 "timing ECO: [llength $locked] cells locked in legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
