@@ -70,7 +70,11 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+  # the router rips up and reroutes the clk trunk, with its non-default rule,
+  # beside changed nets and left it starting off its pin in a trial on
+  # route-05 (RCX-0114, ODB-0395); such nets are routed anew from their guides
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]
+      || [$net getNonDefaultRule] ne "NULL"} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
