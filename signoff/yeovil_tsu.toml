@@ -7,12 +7,6 @@ patience = 4
 [vars]
 variant = "eco"
 
-# the kit's extra rules are left out, as a release of over 10,000 cells
-# leaves them out; route-02's DRC with them ran 862 rules in three hours
-# and passed
-[decks]
-extra_rules = false
-
 [files]
 synth = "build/flow/results/ihp-sg13g2/yeovil_tsu/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/yeovil_tsu/$variant/6_final.odb"
