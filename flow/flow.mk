@@ -88,7 +88,8 @@ eco: finish
 	$(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco ECO_SOURCE=$(FLOW_RESULTS) \
 	  ECO_PARASITICS=$(ECO_INPUT)/parasitics ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) \
 	  run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(FINAL_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/6_final.sdc
+	$(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report do-gds
 
 # hand-off views in build/views: GDS, netlist, SPEF and SDC from the final
 # stage, LEF and Liberty from the abstract step, one session per corner,
