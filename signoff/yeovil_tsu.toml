@@ -2,10 +2,15 @@ include = "signoff/yeovil_tsu.limits.toml"
 design = "design.json"
 patience = 4
 
+# the final layout is the timing ECO's; the ECO itself reads the parasitics
+# of the routed base database (-D variant=base)
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/yeovil_tsu/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/yeovil_tsu/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/yeovil_tsu/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/yeovil_tsu/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/yeovil_tsu/$variant/6_final.gds"
 
 # power and drop over the workload's steady window at peak load, with the
 # ring at its signed-off period throughout; the bench's runs shorten it to
