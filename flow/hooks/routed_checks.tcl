@@ -3,12 +3,13 @@
 # incremental route of the nets that it changed, then setup and hold
 #
 # in route-05 repair_design ran with the incremental route open and took 38
-# of the hook's 71 minutes; the setup repair stopped on its own after 1,800
-# iterations and 12 minutes there (-max_iterations does not bound the
-# iteration count that the repair prints, which passed 4,000 in a repair on
-# the routed database); legalization, the incremental route and the diodes
-# then took the worst slack from -0.306 to -1.143 ns, so a second round of
-# repairs follows the antenna repair
+# of the hook's 71 minutes (route-06, closed and with the margins: 42); the
+# setup repair stopped on its own after 1,800 iterations and 12 minutes
+# there (-max_iterations does not bound the iteration count that the repair
+# prints, which passed 4,000 in a repair on the routed database);
+# legalization, the incremental route and the diodes then took the worst
+# slack from -0.306 to -1.143 ns, so a second round of repairs follows the
+# antenna repair
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -20,10 +21,13 @@ proc routed_repair_round {round} {
   global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design_$round.rpt
 
+  # the incremental route stays closed during the timing repair, as in the
+  # stock flow: held open, it stopped route-06's setup repair after 1,370
+  # iterations with GRT-0229 (an edge usage of 65,535)
   estimate_parasitics -global_routing
-  global_route -start_incremental
   repair_timing_helper -setup -max_iterations 2000
   repair_timing_helper -hold
+  global_route -start_incremental
   detailed_placement
   global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing_$round.rpt
