@@ -13,8 +13,9 @@ Every testbench run named passes on the RTL. Flow runs are named as in the run
 table, where the records are kept. The current netlist has been taken through
 placement, the clock tree, global routing and detailed routing (``place-06``,
 ``cts-04``, ``route-01``, ``route-02``, ``route-03``, and on the column
-floorplan ``route-05``), and the power, IR and current-density checks have been
-run on route-02, route-03 and route-05.
+floorplan ``route-05``, whose routed database the timing ECO ``eco-01`` took on to
+a GDS), and the power, IR and current-density checks have been run on route-02,
+route-03, route-05 and eco-01.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +166,8 @@ run on route-02, route-03 and route-05.
        the tree builder's delay chain. ``route-05`` (memory columns): the
        east third draws 41%, the largest tap 28.7 mA, drop 0.764%, every
        wire and via within half the LEF limits, the worst Metal1 rail at
-       82%
+       82%. ``eco-01`` (route-05 after the timing ECO): largest tap
+       28.8 mA, drop 0.765%, the worst Metal1 rail at 82%
    * - B2
      - serious
      - A macro clock lead of 0.5 ns at slow is about 0.27 ns at fast, against
@@ -178,7 +180,9 @@ run on route-02, route-03 and route-05.
        hold repair; the lead of 0.35 ns is not kept. ``route-02``: hold
        -0.578 ns at the fast corner at memory data inputs. ``route-05``:
        least lead -0.365 ns fast at global route, hold -0.062 ns at slow and
-       -0.003 ns at fast after routing (open)
+       -0.003 ns at fast after routing. ``eco-01``: the ECO's hold repair on
+       sign-off's extraction meets hold at every corner in the functional
+       and memory-test modes; the lead itself is not kept (open)
    * - B3
      - serious
      - Word-aligned lists hold 1,024 tasks of five successors, 5,120 slots.

@@ -303,8 +303,14 @@ Largest tap current                           27.8 mA         28.7 mA
 Not run
 -------
 
-- DRC, which took three hours on route-02, did not fit in the session after the GDS, so route-05
-  has no DRC figure.
+- DRC, which took three hours on route-02, did not fit in the session after the GDS. It ran in
+  the next session, with the kit's extra rules, and passed (``signoff run --only drc --out
+  build/signoff/drc05``)::
+
+      PASS  drc          3 of 3 items passed, 4178 s
+          note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+          note: density was not checked
+
 - ``make views`` and a full ``signoff run`` with ``--record``.
 - A timing ECO on the routed database, from sign-off's parasitics of this run, was started in a
   build folder variant of its own. On those parasitics it read -2.989 ns, as sign-off did. Its
@@ -313,4 +319,4 @@ Not run
   resized), and its hold repair put in 128 buffers. The incremental global route of its 7,851
   changed nets took 20 minutes, and its detailed routing, which covers most of the core since the
   changed nets lie everywhere, was still in its first pass (32,763 markers at 90% of it) when this
-  record was written, so it has no routed figure.
+  record was written, so it has no routed figure. The ECO's later run to a GDS is eco-01.

@@ -1,0 +1,96 @@
+route-06: the flow's estimates at sign-off's parasitics
+=======================================================
+
+Route-05's sign-off misses came from nets that the flow's last repair passed and that sign-off's
+extraction put over their limits: sign-off writes the slow corner's parasitics with
+``*C_UNIT 1.12 PF`` and the fast corner's with 0.88, and extracts 20 ohms a via cut where the
+platform's estimates take 2. This run takes the unchanged synthesis and floorplan of route-05 from
+placement on with four changes:
+
+- ``flow/parasitics.tcl`` (commit e236028) sets the platform's per-layer values again for each
+  corner with the capacitance scaled by 1.12 and 0.88, and Via1 to Via4 at 20 ohms a cut; the flow
+  reads it as ``LAYER_PARASITICS_FILE``, and the project's own steps source it. On route-05's
+  global-route database it reads -1.768 ns and -510.1 ns of TNS where the platform's values read
+  -1.143 and -59.2 (sign-off on the extracted layout: -2.989 and -2,634).
+- repair_design keeps a fifth of each slew and load limit in hand (``SLEW_MARGIN`` and
+  ``CAP_MARGIN`` of 20), and the hook after global routing repairs again after the antenna diodes
+  (commit e236028).
+- Register clock pins more than 450 um of wire from their tree driver get a buffer every 250 um
+  (``flow/hooks/clock_far_sinks.tcl``, commits 112a9a0 and c847d8b): on route-05's tree 26 such
+  pins, among them the 13 that broke the clock slew limit.
+- The setup repair at the tree works on the worst fifth of its failing endpoints (commit 58d03ed).
+
+The run was stopped by the flow in the hook after global routing (below), so it has no routed
+figure.
+
+Placement
+---------
+
+Timing-driven global placement read -4.35 ns on the new estimates. The setup repair after
+legalization (``flow/hooks/placed_repair.tcl``) took the worst slack from -1.871 to -0.129 ns in
+317 s (85 buffers, 342 cells resized), and the legalization after it gave back 0.39 ns::
+
+    [INFO RSZ-0094] Found 2242 endpoints with setup violations.
+        final | 9 | 342 | 85 | 0 | 47 | +0.1% | -0.129 | -10.7 | -0.4 | 5 | u_ready_queue.order\[106\]$_DFF_P_/D
+    Design area 3447459 um^2 49% utilization.
+    worst slack max -0.520
+    tns max -89.4
+
+Route-05 read -0.083 ns and -0.5 ns at this point, on the platform's estimates.
+
+Clock tree
+----------
+
+The tree step ran as in route-05 (8 minutes). Its repair step first stopped at once with
+``FLW-0951`` (the clock arrival helpers read a timing graph that the far-sink buffers had left
+stale, commit c847d8b), then ran its setup repair on all 2,625 failing endpoints for 37 minutes
+(880 iterations, the worst slack at -0.836 ns from the 100th on) while the ECO of eco-01 and DRC
+of route-05 shared the cores, and was stopped. The third try repaired the worst fifth::
+
+    [INFO FLW-0960] far clock sinks: 23 register pins over 450.0 um from their driver, 73 buffers
+    [INFO FLW-0950] clock gates: 320, 15 delay buffers, gated registers from -0.031 to 0.368 ns about the mean arrival 3.164 ns at the slow corner
+    [INFO RSZ-0099] Repairing 525 out of 2625 (20.00%) violating endpoints...
+           0* | ... | -1.303 | -740.8 | -994.6 | 2625 | _217326_/D
+        final | 35 | 1211 | 339 | 0 | 232 | +0.3% | -0.550 | -265.6 | -118.2 | 616 | u_xbar.buffer_task\[98\]$_DFFE_PP_/D
+    Took 2567 seconds: repair_timing ... -repair_tns 20 ... -setup
+    [INFO RSZ-0032] Inserted 760 hold buffers.
+    worst slack max -0.996
+    tns max -156.8
+    clock slow: 9551 registers, insertion 2.922 to 4.666 ns, mean 3.166, skew 1.744
+    clock fast: 9551 registers, insertion 1.390 to 2.396 ns, mean 1.508, skew 1.006
+    memory clock lead, least: slow -0.626 ns, fast -0.262 ns
+
+The hold repair and the legalization after the setup repair gave back 0.45 ns, as legalization did
+after placement. The latest registers, up to 4.666 ns, are among the 43 that exchange data with
+bank 3's dependency memory (2.981 to 4.666 ns); route-05's tree spread 2.835 to 3.586 ns. This
+was not traced further in this run.
+
+Global routing
+--------------
+
+The global route had no overflow, 10.09 m of wire, and Metal2 to Metal5 at 31%, 36%, 16% and 22%.
+In the hook, repair_design with the incremental route closed and the margins of 20 took 2,542 s::
+
+    [INFO RSZ-0034] Found 309 slew violations.
+    [INFO RSZ-0036] Found 74 capacitance violations.
+    [INFO RSZ-0038] Inserted 362 buffers in 366 nets.
+    [INFO RSZ-0094] Found 2590 endpoints with setup violations.
+           0* | ... | -1.925 | -558.0 | -935.9 | 2590 | g_bank\[3\].u_bank.u_ready.hold_priority\[5\]$_SDFFE_PP0P_/D
+        1370* | ... | -0.795 | -406.1 | -577.5 | 2590 | u_ready_queue.order\[106\]$_DFF_P_/D
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (350, 210) usage=65535 limit=2800
+
+The setup repair ran with the incremental route held open, as in route-05, and the router's
+incremental update stopped it after 1,370 iterations and 65 minutes of the step. Commit 3869a86
+closes the incremental route during the timing repair, as the stock flow does. The global route
+was started again from the same tree at that commit and had not finished the hook when this
+record was written.
+
+What the run shows
+------------------
+
+- With sign-off's parasitics the flow sees route-05's misses early: -0.520 ns after placement and
+  -0.996 ns after the tree, where the platform's estimates read -0.083 and -0.319.
+- Each legalization after a repair gives back about 0.4 ns (-0.129 to -0.520 after placement,
+  -0.550 to -0.996 after the tree).
+- repair_design after global routing takes 42 minutes with the margins, so a second one in the
+  same hook would cost as much again.
