@@ -77,8 +77,9 @@ check-floorplan-case:
 
 # timing ECO on the routed database, in a flow variant of its own: load,
 # slew, setup and hold repair on sign-off's extraction of the routed base
-# database, then the changed nets routed again; the flow's own repairs run on
-# estimates without the 12% extra capacitance of sign-off's slow corner
+# database, then the changed nets routed again; legalization, the
+# incremental route, the diodes and detailed routing change nets after the
+# flow's last repair, and sign-off's extraction shows them (eco-01)
 ECO_INPUT = build/signoff/eco_input
 ECO_SETUP_ITERATIONS = 2000
 
