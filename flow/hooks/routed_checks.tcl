@@ -6,10 +6,11 @@
 # of the hook's 71 minutes (route-06, closed and with the margins: 42); the
 # setup repair stopped on its own after 1,800 iterations and 12 minutes
 # there (-max_iterations does not bound the iteration count that the repair
-# prints, which passed 4,000 in a repair on the routed database);
-# legalization, the incremental route and the diodes then took the worst
-# slack from -0.306 to -1.143 ns, so a second round of repairs follows the
-# antenna repair
+# prints, which passed 4,000 in a repair on the routed database)
+# a second round after the antenna repair stopped route-06 at once with
+# EST-0104 (inconsistent parasitics state) in its repair_design, after the
+# first round had ended at -0.892 ns and the antenna repair had found no
+# violation, so the repairs run once
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -39,8 +40,6 @@ proc routed_repair_round {round} {
 }
 
 routed_repair_round 1
-repair_antennas -iterations 5 -ratio_margin 30
-routed_repair_round 2
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
