@@ -6,7 +6,7 @@ slow corner and hold at the fast corner, with 5% OCV and 0.26 ns setup uncertain
 clock tree, clocks are ideal. Cell area is standard-cell area without the macros (2.157 mm2). Where a
 cell holds two figures, they are before and after the change that the run decided (groute-01), or
 after the tree and at global route (cts-01), or on route-01's global route and after setup repair
-there (groute-02), or on placement and global-route parasitics (place-07, place-08, place-09, place-10, the variant that reached a global route in each, for place-10 the gap buffers), or after the tree and at the start of the setup repair after global routing (route-06, stopped there). eco-01 starts from route-05's routed database and eco-02 from eco-01's; their hold is met in the functional mode, with -0.005 and -0.009 ns left in the shift mode.
+there (groute-02), or on placement and global-route parasitics (place-07, place-08, place-09, place-10, the variant that reached a global route in each, for place-10 the gap buffers), or after the tree and after the first round of repairs at global route (route-06, stopped there). eco-01 starts from route-05's routed database and eco-02 from eco-01's; their hold is met in the functional mode, with -0.005 and -0.009 ns left in the shift mode.
 
 ==========  =======  ==============  ===============  ================  ===============  =========  ================  =========
 Run         Commit   Stage reached   WNS (ns)         TNS (ns)          Hold (ns)        Overflow   DRC               Cells mm2
@@ -33,7 +33,7 @@ route-03    fc8d74b  GDS             -8.652           -14,220           -0.384  
 place-10    2c1e31c  global route    -1.007 / -9.576  -235 / -14,917    not read         0          n/a               not read
 route-04    331a96e  detailed route  -3.042 groute    -3,170 groute     -0.052 groute    0          2,547 pass 6      not read
 route-05    9359ae1  GDS             -2.989           -2,634            -0.062 slow      0          0 after pass 5    1.441
-route-06    58d03ed  global route    -0.996 / -1.925  -156.8 / -558.0   +0.048 tree      0          n/a               not read
+route-06    3869a86  global route    -0.996 / -0.892  -156.8 / -528.8   +0.035 groute    0          n/a               not read
 eco-01      0aaca08  GDS             -2.449           -505.5            met func         n/a        0 after pass 9    1.458
 eco-02      0aaca08  GDS             -2.348           -484              met func         n/a        0 after re-route  not read
 ==========  =======  ==============  ===============  ================  ===============  =========  ================  =========

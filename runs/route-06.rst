@@ -14,14 +14,13 @@ placement on with four changes:
   -1.143 and -59.2 (sign-off on the extracted layout: -2.989 and -2,634).
 - repair_design keeps a fifth of each slew and load limit in hand (``SLEW_MARGIN`` and
   ``CAP_MARGIN`` of 20), and the hook after global routing repairs again after the antenna diodes
-  (commit e236028).
+  (commit e236028; the second round was taken out again, below).
 - Register clock pins more than 450 um of wire from their tree driver get a buffer every 250 um
   (``flow/hooks/clock_far_sinks.tcl``, commits 112a9a0 and c847d8b): on route-05's tree 26 such
   pins, among them the 13 that broke the clock slew limit.
 - The setup repair at the tree works on the worst fifth of its failing endpoints (commit 58d03ed).
 
-The run was stopped by the flow in the hook after global routing (below), so it has no routed
-figure.
+The run stopped twice in the hook after global routing (below), so it has no routed figure.
 
 Placement
 ---------
@@ -81,9 +80,25 @@ In the hook, repair_design with the incremental route closed and the margins of 
 
 The setup repair ran with the incremental route held open, as in route-05, and the router's
 incremental update stopped it after 1,370 iterations and 65 minutes of the step. Commit 3869a86
-closes the incremental route during the timing repair, as the stock flow does. The global route
-was started again from the same tree at that commit and had not finished the hook when this
-record was written.
+closes the incremental route during the timing repair, as the stock flow does, and the global
+route ran again from the same tree at that commit. Its first round of repairs went through::
+
+    [INFO RSZ-0038] Inserted 362 buffers in 366 nets.
+        final | 57 | 751 | 222 | 0 | 259 | +0.2% | -0.782 | -376.6 | -364.8 | 1862 | u_ready_queue.order\[106\]$_DFF_P_/D
+    Took 1100 seconds: repair_timing ... -setup -max_iterations 2000 -verbose
+    [INFO RSZ-0032] Inserted 177 hold buffers.
+    routed repair round 1:
+    worst slack max -0.892
+    tns max -528.8
+    worst slack min 0.035
+    [INFO GRT-0012] Found 0 antenna violations.
+    [ERROR EST-0104] inconsistent parasitics state
+
+The antenna repair found no violation, and the second round stopped at once in its repair_design
+with ``EST-0104``, after 72 minutes of the step; no database was written. Commit ae77b69 takes the
+second round out, so that the hook repairs once. On the platform's estimates route-05's hook had
+ended at -1.143 ns; on the project's parasitics route-05's global-route database reads -1.768 ns,
+so route-06 ends its global-route repairs 0.9 ns ahead of route-05 on the same estimates.
 
 What the run shows
 ------------------
@@ -92,5 +107,5 @@ What the run shows
   -0.996 ns after the tree, where the platform's estimates read -0.083 and -0.319.
 - Each legalization after a repair gives back about 0.4 ns (-0.129 to -0.520 after placement,
   -0.550 to -0.996 after the tree).
-- repair_design after global routing takes 42 minutes with the margins, so a second one in the
-  same hook would cost as much again.
+- repair_design after global routing takes 42 minutes with the margins, the setup repair 18 and
+  the hold repair 4; the first round of the hook ends at -0.892 ns and -528.8 ns of TNS.
