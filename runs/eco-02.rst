@@ -36,7 +36,8 @@ Sign-off
 
 Groups as in eco-01, with ``-D variant=eco02`` and the output folders ``build/signoff/e06_*``.
 Placement, antenna, grid, routing, macros, parasitics, corners, constrained, exceptions, sdc,
-size, structure, equiv, crossings, rtl, gatesim (24 of 24), power, IR and LVS pass. The misses::
+size, structure, equiv, crossings, rtl, gatesim (24 of 24), power, IR, LVS and DRC pass. The
+misses::
 
     fail setup/func/slow_1p08V_125C: -2.3478 ns (at least 0), u_ready_queue.u_parked.stage_valid$_SDFF_PP0_/Q to u_ready_queue.u_parked.read_link_q[4]$_DFF_P_/D; 2308 of 21520 endpoints miss, by 484 ns in all
     fail hold/shift/fast_1p32V_m40C: -0.008624 ns (at least 0), scan_in[0] to u_ring.u_station.ring_out_data[1]$_DFF_PN0_/SCD; 1 of 31157 endpoints miss, by 0.008624 ns in all
@@ -68,5 +69,11 @@ Load violations, slow               48                      49
 Clock slew, typical (ps)            387 at 13 pins          387 at 14 pins
 ==================================  ======================  ======================
 
-DRC on eco-02 (``--only drc --out build/signoff/e06_drc``) had not finished when this record was
-written. The own checks were not run on eco-02.
+DRC with the kit's extra rules (``--only drc --out build/signoff/e06_drc``) passes::
+
+    PASS  drc          3 of 3 items passed, 2846 s
+
+The own checks on eco-02 (``FINAL_RESULTS`` at its results, ``SIGNOFF_OUT`` at
+``build/signoff/e06_power``): scan chains, scan shift, clock trunk and current density pass (worst
+VDD Metal1 rail 82%), and the clock figures read 51.97% utilization and an arrival spread of
+0.757 ns slow and 0.463 ns fast. ``make grid-load-map`` was not run on it.
