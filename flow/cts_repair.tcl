@@ -125,6 +125,10 @@ set_false_path -setup -to $gate_enables
 set ::env(TNS_END_PERCENT) 20
 repair_timing_helper -setup
 unset ::env(TNS_END_PERCENT)
+# sourcing the constraints again adds to them and takes no exception away:
+# until this was unset, route-06's constraints from the tree on, and every
+# repair after it, left the gate enables out of setup
+unset_path_exceptions -setup -to $gate_enables
 source $::env(FUNCTIONAL_SDC)
 repair_timing_helper -hold
 detailed_placement
