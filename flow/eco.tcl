@@ -15,6 +15,9 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(REPORTS_DIR)/eco_electrical_before.rpt
 
+# the constraints do not change, and the wire loads set below stay out of them
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # pins and places of every net, to find the nets that the repair touches
 proc net_signature {net} {
   set pins {}
@@ -41,6 +44,45 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -verbose
+
+# a net that the load repair makes has no extraction and would be timed with
+# its pin loads alone (EST-0027): eco-01's worst path ran through such a net,
+# a new sg13g2_buf_1 that drove 373 fF once routed; each new net gets the
+# wire capacitance that route-05's slow extraction gives a net of its fanout
+# per um of its half-perimeter (medians of 37,548 nets from
+# scripts/wire_cap_per_length.py), and the setup repair then sizes its
+# driver for it
+proc wire_ff_per_um {loads} {
+  if {$loads <= 1} { return 0.202 }
+  if {$loads <= 3} { return 0.216 }
+  if {$loads <= 7} { return 0.253 }
+  return 0.278
+}
+set dbu [$block getDbUnitsPerMicron]
+set estimated 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [dict exists $before [$net getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set farads [expr {$length * [wire_ff_per_um [expr {[llength $xs] - 1}]] * 1e-15}]
+  set_load [sta::capacitance_sta_ui $farads] [get_nets [$net getName]]
+  incr estimated
+}
+utl::info FLW 982 "timing ECO: $estimated new nets given a wire load"
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 # only new and resized cells move in legalization: the rest is locked
@@ -91,4 +133,3 @@ global_connect
 check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -20,7 +20,9 @@ placement on with four changes:
   pins, among them the 13 that broke the clock slew limit.
 - The setup repair at the tree works on the worst fifth of its failing endpoints (commit 58d03ed).
 
-The run stopped twice in the hook after global routing (below), so it has no routed figure.
+The run stopped twice in the hook after global routing (below). The third try, at commit ae77b69,
+went through detailed routing and the final stage, and its routed database is the start of the
+timing ECO (eco-04).
 
 Placement
 ---------
@@ -100,12 +102,47 @@ second round out, so that the hook repairs once. On the platform's estimates rou
 ended at -1.143 ns; on the project's parasitics route-05's global-route database reads -1.768 ns,
 so route-06 ends its global-route repairs 0.9 ns ahead of route-05 on the same estimates.
 
+Detailed routing and sign-off
+-----------------------------
+
+At commit ae77b69 the hook after global routing repaired once (73 minutes), as above, and
+detailed routing on 12 threads took 37 minutes to zero markers, with 8.34 m of wire (Metal2 1.68 m,
+Metal3 3.01 m, Metal4 1.46 m, Metal5 2.20 m). Sign-off's timing groups on the routed database, in
+``build/signoff/r06_timing``::
+
+    fail setup/func/slow_1p08V_125C: -2.2212 ns (at least 0), u_ready_queue.order[183]$_DFF_P_/Q to u_ready_queue.order[106]$_DFF_P_/D; 2867 of 21520 endpoints miss, by 1635 ns in all
+    fail hold/func/slow_1p08V_125C: -0.25311 ns (at least 0), g_bank[3].u_bank.c_write_data[30]$_SDFF_PN0_/Q to g_bank[3].u_bank.u_dependency.u_macro/A_DIN[30]; 3 of 21512 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.071079 ns (at least 0), g_bank[3].u_bank.c_write_data[29]$_SDFF_PN0_/Q to g_bank[3].u_bank.u_dependency.u_macro/A_DIN[29]; 18 of 21512 endpoints miss
+    fail slew/func/slow_1p08V_125C: 112 pins over; worst ANTENNA_164/A 3.629 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 13 pins over; worst _145712_/X 442.1 fF (at most 300)
+    fail port_skew/func/slow_1p08V_125C/clk: 0.78953 ns (at most 0.5), u_intake.arrival_task[9]$_DFF_P_/CLK at 3.761, mean 2.971; 1 of 82 port registers over
+
+Against route-05 the worst setup slack is 0.77 ns better and the TNS 1,000 ns better, and no
+register breaks the clock slew limit any more (route-05: 13). Three findings came out of it:
+
+- The constraints that the tree step writes still carry the step's own setup exception on the 640
+  clock-gate enables: the step sources the constraints again after its setup repair, which adds
+  to them and takes nothing away. The repairs at global route therefore left the enables out, and
+  136 of them miss at sign-off, the worst by 2.03 ns. Commit bfbae04 unsets the exception.
+- The port register ``u_intake.arrival_task[9]`` is clocked 0.79 ns after the mean of the port
+  registers, because it sits at the end of a chain of five far-sink buffers
+  (``clkbuf_far_22_1`` to ``_5``, 0.72 ns), 1.2 mm from the leaf buffer of its cluster. A far
+  sink wants a nearer leaf, not a chain.
+- Two gates that have no larger size in the library take 3.4 ns of the worst path: a
+  sg13g2_nand4_1 into 100 fF (1.53 ns) and a sg13g2_a221oi_1 into 110 fF (1.86 ns). Only a buffer
+  mends them, and the setup repair after routing cannot buffer an extracted net.
+
 What the run shows
 ------------------
 
 - With sign-off's parasitics the flow sees route-05's misses early: -0.520 ns after placement and
   -0.996 ns after the tree, where the platform's estimates read -0.083 and -0.319.
-- Each legalization after a repair gives back about 0.4 ns (-0.129 to -0.520 after placement,
-  -0.550 to -0.996 after the tree).
+- The slack falls by about 0.4 ns after each repair (-0.129 to -0.520 after placement, -0.550 to
+  -0.996 after the tree). After placement the repair had worked on the platform's estimates
+  (place-11). After the tree the drop comes with the hold repair and legalization, and was not
+  traced.
 - repair_design after global routing takes 42 minutes with the margins, the setup repair 18 and
-  the hold repair 4; the first round of the hook ends at -0.892 ns and -528.8 ns of TNS.
+  the hold repair 4; the first round of the hook ends at -0.892 ns and -528.8 ns of TNS, with the
+  gate enables left out.
+- After routing, sign-off reads -2.221 ns and -1,635 ns of TNS (route-05: -2.989 and -2,634), and
+  the far-sink buffers have cleared the clock slew misses.
