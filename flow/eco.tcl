@@ -43,6 +43,15 @@ foreach inst [$block getInsts] {
 # load, slew, setup and hold repair with the fill taken out
 remove_fillers
 global_route -start_incremental
+
+# a gate with no stronger size that drives a long net is slower than its
+# slew limit shows: on route-06 a sg13g2_nand4_1 into 100 fF (1.80 ns) and a
+# sg13g2_a221oi_1 into 110 fF (2.18 ns) took 3.4 ns of the worst path, and
+# the setup repair can size but not buffer an extracted net (RSZ-0075), so
+# the load repair buffers every net over 1 ns (eco-05: 664 buffers, setup
+# -2.151 to -0.829 ns against eco-04); the limit stays out of the
+# constraints written above
+set_max_transition 1.0 [current_design]
 repair_design -verbose
 
 # a net that the load repair makes has no extraction and would be timed with
