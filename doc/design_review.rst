@@ -13,9 +13,10 @@ Every testbench run named passes on the RTL. Flow runs are named as in the run
 table, where the records are kept. The current netlist has been taken through
 placement, the clock tree, global routing and detailed routing (``place-06``,
 ``cts-04``, ``route-01``, ``route-02``, ``route-03``, and on the column
-floorplan ``route-05``, whose routed database the timing ECO ``eco-01`` took on to
-a GDS), and the power, IR and current-density checks have been run on route-02,
-route-03, route-05 and eco-01.
+floorplan ``route-05`` and ``route-06``, whose routed databases the timing ECOs
+``eco-01``, ``eco-04`` and ``eco-05`` took on to a GDS), and the power, IR and
+current-density checks have been run on route-02, route-03, route-05, eco-01,
+eco-04 and eco-05.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +168,9 @@ route-03, route-05 and eco-01.
        east third draws 41%, the largest tap 28.7 mA, drop 0.764%, every
        wire and via within half the LEF limits, the worst Metal1 rail at
        82%. ``eco-01`` (route-05 after the timing ECO): largest tap
-       28.8 mA, drop 0.765%, the worst Metal1 rail at 82%
+       28.8 mA, drop 0.765%, the worst Metal1 rail at 82%. ``eco-04``
+       and ``eco-05`` (route-06 after the timing ECO): largest tap
+       29.1 mA, drop 0.79%, the worst Metal1 rail at 76% and 77%
    * - B2
      - serious
      - A macro clock lead of 0.5 ns at slow is about 0.27 ns at fast, against
@@ -182,7 +185,10 @@ route-03, route-05 and eco-01.
        least lead -0.365 ns fast at global route, hold -0.062 ns at slow and
        -0.003 ns at fast after routing. ``eco-01``: the ECO's hold repair on
        sign-off's extraction meets hold at every corner in the functional
-       and memory-test modes; the lead itself is not kept (open)
+       and memory-test modes; the lead itself is not kept (open).
+       ``route-06``: least lead -0.262 ns fast after the tree, hold
+       -0.253 ns at slow at bank 3's dependency memory after routing;
+       ``eco-04`` and ``eco-05`` meet hold there at every corner
    * - B3
      - serious
      - Word-aligned lists hold 1,024 tasks of five successors, 5,120 slots.

@@ -106,7 +106,7 @@ Detailed routing and sign-off
 -----------------------------
 
 At commit ae77b69 the hook after global routing repaired once (73 minutes), as above, and
-detailed routing on 12 threads took 37 minutes to zero markers, with 8.34 m of wire (Metal2 1.68 m,
+detailed routing on 12 threads took 37 minutes to zero markers after its fourth pass, with 8.34 m of wire (Metal2 1.68 m,
 Metal3 3.01 m, Metal4 1.46 m, Metal5 2.20 m). Sign-off's timing groups on the routed database, in
 ``build/signoff/r06_timing``::
 
