@@ -91,9 +91,9 @@ The other groups::
     PASS  power        4 of 4 items passed, 474 s
     PASS  ir           2 of 2 items passed, 657 s
     PASS  lvs          12 of 12 items passed, 728 s
-
-DRC (``build/signoff/e08_drc``, with the kit's extra rules) had not ended when this
-record was written; eco-04's took 6,936 s on the same machine.
+    PASS  drc          3 of 3 items passed, 6984 s
+        note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+        note: density was not checked
 
 Power is 135.6 mW at the typical corner on the workload, 62.2 mW of it in the memories and 39.2 mW
 in the clock network; the static drop is 0.75% on VDD and 0.79% on VSS.

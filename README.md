@@ -12,9 +12,8 @@ it through scan stitching, the clock tree, global and detailed routing, antenna 
 ECO on the routed database to a GDS with zero router markers and no antenna violation (eco-05, on
 route-06's routed database). The sixteen memories stand in two columns along the west and east
 edges, and all logic lies in one region between them. Sign-off's layout, timing, logic,
-gate-level, power, IR and LVS checks pass on that database, each group run in its own folder,
-except slack, electrical and clocks; its DRC run had not ended when these figures were written
-(eco-04, the same routed database with 664 fewer ECO buffers, passes DRC). Setup misses by 0.829 ns at the slow corner at 724 endpoints (2.221 ns before the ECO),
+gate-level, power, IR, LVS and DRC checks pass on that database, each group run in its own
+folder, except slack, electrical and clocks. Setup misses by 0.829 ns at the slow corner at 724 endpoints (2.221 ns before the ECO),
 mostly in the ready queue and at clock-gate enables that the repairs before routing left out; hold
 is met in the functional and memory-test modes and misses by 43 ps at one scan input in the shift
 mode; 37 pins break their slew limit and 15 their load limit; and one port register is clocked
@@ -49,7 +48,7 @@ folder.
 | Outline and utilization | 1.6 to 1, 52% | die 3,508.32 by 2,192.40 um, core 3,339.36 by 2,086.56 um, fixed at RTL freeze; 52.52% after the ECO (1.5022 mm2 of cells, 2.1573 mm2 of macros, 6.9678 mm2 of core) | eco-05, `make clock-figures` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `scripts/check_floorplan.py` |
 | Routing | no marker, no open or short | 0 router markers after the ECO's routing and its antenna round; sign-off's routing and macro checks pass | eco-05 |
-| DRC and LVS | no error, no waiver | eco-05: LVS passes, DRC not yet finished; eco-04 passes both, with the kit's extra rules (DRC 6,936 s); memories as black boxes, density not checked by sign-off | eco-05, eco-04 |
+| DRC and LVS | no error, no waiver | both pass, with the kit's extra rules (DRC 6,984 s); memories as black boxes, density not checked by sign-off (eco-04 passes both too) | eco-05, eco-04 |
 | Antennas | none | none after the ECO's routing, and sign-off's antenna rule passes | eco-05 |
 | Power, peak workload | (no limit) | 135.6 mW at the typical corner, 62.2 mW of it in the memories and 39.2 mW in the clock network | eco-05 |
 | Static IR drop per rail at the workload's current | at most 1.6% (2% at 1.25 times) | 0.75% VDD, 0.79% VSS | eco-05 |
