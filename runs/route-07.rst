@@ -54,5 +54,4 @@ Clock-gate enables in the repairs       no              yes
 
 The total fell to a third with the enables repaired, and the worst slack after the hold repair and
 legalization fell by 0.77 ns; the path behind that drop was not read in this run. Detailed
-routing had started when the session's last records were written, so route-07 has no routed
-figure.
+routing had started when this record was written, so route-07 has no routed figure.
