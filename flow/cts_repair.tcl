@@ -13,6 +13,14 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 source flow/hooks/clock_far_sinks.tcl
+# port registers on those chains move to a leaf buffer's net
+source flow/hooks/clock_port_sinks.tcl
+if {[port_clock_sinks]} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
 
 # clock gate delays
 # the tree builder gives the branches behind the queue's clock gates about

@@ -12,6 +12,12 @@ synth = "build/flow/results/ihp-sg13g2/yeovil_tsu/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/yeovil_tsu/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/yeovil_tsu/$variant/6_final.gds"
 
+# the kit's main DRC rules only, as a release run takes them for a block of
+# over 10,000 cells; with the extra rules as well the check took 6,984 s on
+# eco-05 and passed there
+[decks]
+extra_rules = false
+
 # power and drop over the workload's steady window at peak load, with the
 # ring at its signed-off period throughout; the bench's runs shorten it to
 # 10 ns and let it follow clk while memories load; at 50 ns the graph takes

@@ -46,3 +46,13 @@ proc point_along {path travel} {
   }
   return $previous
 }
+
+# the wire from a driver to a pin: along the channel where both stand in
+# one, else through the logic region as channel_path has it
+proc sink_path {x0 y0 x1 y1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {($x0 < $::logic_left || $x0 > $::logic_right) && abs($y1 - $y0) < 50 * $dbu} {
+    return [list [list $x0 $y0] [list $x1 $y0] [list $x1 $y1]]
+  }
+  return [channel_path $x0 $y0 $x1 $y1]
+}
