@@ -5,6 +5,26 @@ PLACED_CI := build/ci/results/ihp-sg13g2/yeovil_tsu/base/3_place.odb
 
 export TMPDIR := /tmp
 
+# a checkout dates its files at the moment it is laid, which would make every
+# saved stage in build/ look stale; the top-level make first dates each
+# committed, unedited file by the last commit that changed it, so that a
+# stage runs again only when its inputs changed after its results were saved
+ifeq ($(MAKELEVEL),0)
+ifneq ($(wildcard .git),)
+RESTORE_MTIME := $(shell python3 scripts/restore_mtime.py)
+ifneq ($(.SHELLSTATUS),0)
+$(error scripts/restore_mtime.py could not date the committed files)
+endif
+$(info $(RESTORE_MTIME))
+else
+$(info no git checkout: files keep the dates they were laid with, and every stage runs)
+endif
+endif
+
+# a recipe that fails leaves no target behind, so that a stage stopped
+# half-way runs again
+.DELETE_ON_ERROR:
+
 .PHONY: all ci test cases bench bench-ci mutants coverage early docs unit-cells signoff \
 	scan-chains scan-shift xcheck scan-cases xcheck-case ci-scan picture \
 	clock-trunk clock-figures current-density grid-load-map own-cases

@@ -83,7 +83,14 @@ check-floorplan-case:
 ECO_INPUT = build/signoff/eco_input
 ECO_SETUP_ITERATIONS = 2000
 
+# the stage is a file target, so that a saved result is kept while its
+# inputs are unchanged; finish is a phony target and is made first
+ECO_GDS = $(FINAL_RESULTS)/6_final.gds
+
 eco: finish
+	$(MAKE) --no-print-directory $(ECO_GDS)
+
+$(ECO_GDS): $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/parasitics.tcl flow/hooks/detail_route_antennas.tcl constraints/func.sdc
 	signoff run $(SIGNOFF_CONFIG) -j 2 -D variant=base --only parasitics --out $(ECO_INPUT)
 	mkdir -p $(FINAL_RESULTS)
 	$(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco ECO_SOURCE=$(FLOW_RESULTS) \
@@ -99,6 +106,9 @@ eco: finish
 VIEWS = build/views
 
 views: eco
+	$(MAKE) --no-print-directory $(VIEWS)/yeovil_tsu.sdc
+
+$(VIEWS)/yeovil_tsu.sdc: $(ECO_GDS)
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
 	  $(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco CORNERS=$$corner do-generate_abstract || exit 1; \
