@@ -33,6 +33,18 @@ all: place
 
 include flow/flow.mk
 
+# the flow's make does not know the project's hooks and settings: a saved
+# stage older than one that it or an earlier stage reads is removed first
+ifeq ($(MAKELEVEL),0)
+ifneq ($(wildcard $(FLOW_WORK)/results),)
+STALE_STAGES := $(shell python3 scripts/stale_stages.py $(FLOW_WORK))
+ifneq ($(.SHELLSTATUS),0)
+$(error scripts/stale_stages.py could not judge the saved stages in $(FLOW_WORK))
+endif
+$(info $(STALE_STAGES))
+endif
+endif
+
 # generated test inputs
 cases:
 	python3 model/generate_cases.py

@@ -85,7 +85,7 @@ installs docutils from PyPI where it is missing.
 | `make cases` | regenerates the test inputs in `tests/cases/` from the reference model |
 | `make unit-cells` | cell and flop count of each unit |
 
-`build/` holds every generated file and can be a link to a cache folder. Each stage saves its database there, and a stage runs again only when one of its inputs changed after its results were saved: the top-level make first dates each committed, unedited file by the last commit that changed it (`scripts/restore_mtime.py`), so a new checkout over a kept build folder goes on from the last saved stage.
+`build/` holds every generated file and can be a link to a cache folder. Each stage saves its database there, and a stage runs again only when one of its inputs changed after its results were saved: the top-level make first dates each committed, unedited file by the last commit that changed it (`scripts/restore_mtime.py`), and removes a saved stage that is older than a hook, setting, constraint or RTL file that it or an earlier stage reads (`scripts/stale_stages.py`, since the flow's own make knows few of them), so a new checkout over a kept build folder goes on from the last saved stage that is still current.
 
 ## Documents
 
