@@ -20,6 +20,13 @@ mode; 37 pins break their slew limit and 15 their load limit; and one port regis
 0.79 ns after the port registers' mean, behind a chain of far-sink clock buffers. `signoff/pending` lists the open
 items with their figures and causes.
 
+No `make signoff` from a clean checkout has yet run to the end. route-08, the first, runs commit
+95ed6d1 (port registers moved off the far-sink chains, DRC with the kit's main rules as at a
+release) on a machine on which each single-threaded step takes 2.3 to 2.5 times as long as before:
+it reached global routing with -1.350 ns after the hook's repairs, and was in detailed routing when
+its record was written. A build folder kept over a new checkout goes on from its last saved stage
+(below), so a later `make signoff` over route-08's folder starts where it stopped.
+
 The RTL is frozen. The outline is fixed from route-03's cell area after routing (1.4662 mm2 of
 cells and 2.1573 mm2 of macros) at 52% utilization and 1.6 to 1: a core of 3,339.36 by 2,086.56 um
 in a die of 3,508.32 by 2,192.40 um. Route-05 fits it at 51.65% (1.4413 mm2 of cells), eco-01 at
@@ -48,7 +55,7 @@ folder.
 | Outline and utilization | 1.6 to 1, 52% | die 3,508.32 by 2,192.40 um, core 3,339.36 by 2,086.56 um, fixed at RTL freeze; 52.52% after the ECO (1.5022 mm2 of cells, 2.1573 mm2 of macros, 6.9678 mm2 of core) | eco-05, `make clock-figures` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | `scripts/check_floorplan.py` |
 | Routing | no marker, no open or short | 0 router markers after the ECO's routing and its antenna round; sign-off's routing and macro checks pass | eco-05 |
-| DRC and LVS | no error, no waiver | both pass, with the kit's extra rules (DRC 6,984 s); memories as black boxes, density not checked by sign-off (eco-04 passes both too) | eco-05, eco-04 |
+| DRC and LVS | no error, no waiver | both pass, with the kit's extra rules (DRC 6,984 s); memories as black boxes, density not checked by sign-off (eco-04 passes both too); from commit 95ed6d1 the configuration runs the main rules only, as a release run does for a block of over 10,000 cells, to save about 80 minutes of each full sign-off | eco-05, eco-04 |
 | Antennas | none | none after the ECO's routing, and sign-off's antenna rule passes | eco-05 |
 | Power, peak workload | (no limit) | 135.6 mW at the typical corner, 62.2 mW of it in the memories and 39.2 mW in the clock network | eco-05 |
 | Static IR drop per rail at the workload's current | at most 1.6% (2% at 1.25 times) | 0.75% VDD, 0.79% VSS | eco-05 |
@@ -59,7 +66,7 @@ folder.
 | Memory clock lead, fast corner | at least 0.35 ns | not kept: memory clocks balanced by setup slack, least lead -0.365 ns on global-route parasitics (route-05), -0.262 ns after route-06's tree | route-05, route-06 |
 | Scan | full scan, eight chains within one flop | 9,640 scan flops in eight chains of 1,205, ring segment first in chain 0; shift through all chains passes on the final netlist | eco-05, `make scan-chains`, `make scan-shift` |
 | Equivalence, RTL match, structure, crossings | pass | pass on the final netlist | eco-05 |
-| Clock slew and port skew | 150 ps, 0.5 ns window | clock slew met (eco-01: 387 ps at 13 registers); port skew 0.795 ns at the slow corner at u_intake.arrival_task[9], behind five far-sink buffers, 1 of 82 port registers | eco-05 |
+| Clock slew and port skew | 150 ps, 0.5 ns window | clock slew met (eco-01: 387 ps at 13 registers); port skew 0.795 ns at the slow corner at u_intake.arrival_task[9], behind five far-sink buffers, 1 of 82 port registers; from commit 95ed6d1 the tree step hangs the two such registers on a chain from a leaf buffer's input (route-08, 0.148 ns from the mean by the step's estimate; no sign-off figure yet) | eco-05, route-08 |
 | Memory BIST on the final netlist | passes | passes, with every other bench run, on the synthesized and the final netlist from four starts (gatesim 24 of 24) | eco-05 |
 
 ## Use
