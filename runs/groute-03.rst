@@ -36,8 +36,22 @@ Second try: the incremental route open from before the repair
 
 The hook opens the incremental route before the repair (``global_route -start_incremental`` after
 ``estimate_parasitics -placement``) and closes it after the legalization, as before. The repair
-and the legalization went through this time; the timing repair after them was running when this
-record was written.
+and the legalization went through this time. The setup repair after them, on global-route
+parasitics, started from a worse point than route-08's::
 
-The change is not in the flow: route-08's saved global-route stage would be taken for stale by it,
-and a later ``make signoff`` over route-08's build folder should go on from that stage.
+    groute-03:  0* | ... | -2.222 | -755.8 | -2221.7 | 3189 | u_ready_queue.g_entry\[12\].u_progress_gate.u_gate/GATE
+    route-08:   0* | ... | -1.685 | -747.8 | -1096.9 | 2874 | u_ready_queue.g_entry\[12\].u_progress_gate.u_gate/GATE
+
+The two thirds of the load and slew violations that placement estimates do not see cost 0.54 ns of
+worst slack, twice the total of the failing endpoints and 315 more of them at the start of the
+timing repair. The probe was stopped at the setup repair's 410th iteration (-1.444 ns), since it ran
+on 3 threads beside route-08's detailed routing and its answer was in.
+
+Outcome
+-------
+
+The change is not taken into the flow: it saves 79 minutes of the hook and costs more timing than
+the setup repair after it is likely to win back. A repair on placement estimates ahead of the one
+on global-route parasitics, which would then find fewer nets to mend, is the next thing to try;
+its time on global-route parasitics was not measured here. The flow's hook is unchanged, so that
+route-08's saved global-route stage stays current.
