@@ -15,7 +15,7 @@ placement, the clock tree, global routing and detailed routing (``place-06``,
 ``cts-04``, ``route-01``, ``route-02``, ``route-03``, and on the column
 floorplan ``route-05`` and ``route-06``, whose routed databases the timing ECOs
 ``eco-01``, ``eco-04`` and ``eco-05`` took on to a GDS, and ``route-08``, a
-``make signoff`` from a clean checkout, through global routing), and the power, IR and
+``make signoff`` from a clean checkout, through detailed routing), and the power, IR and
 current-density checks have been run on route-02, route-03, route-05, eco-01,
 eco-04 and eco-05.
 

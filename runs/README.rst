@@ -41,7 +41,7 @@ place-11    c41f128  placement       -0.346           -2.7              not read
 eco-04      d7b8f1a  GDS             -2.151           -1,204            met func         n/a        0 after re-route  1.481
 eco-05      b67bd03  GDS             -0.829           -150.9            met func         n/a        0 after re-route  1.502
 route-07    d7b8f1a  global route    -1.056 / -1.562  -229.0 / -176.9   +0.006 groute    0          n/a               not read
-route-08    95ed6d1  global route    -1.056 / -1.350  -228.7 / -240.5   -0.020 groute    0          n/a               not read
+route-08    95ed6d1  GDS, base       -1.056 / -1.350  -228.7 / -240.5   -0.020 groute    0          0 after pass 5    about 1.474
 groute-03   95ed6d1  global route    -2.222 start     -755.8 start      not read         0          n/a               not read
 ==========  =======  ==============  ===============  ================  ===============  =========  ================  =========
 

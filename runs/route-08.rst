@@ -11,7 +11,7 @@ miss), and sign-off's DRC runs the kit's main rules only, as a release run does 
 
 This machine is slower than the one that ran route-07: a Xeon at 2.0 GHz, on which every
 single-threaded step takes 2.3 to 2.5 times as long. The run had not finished when this record was
-written; the sections below give what it reached.
+written; the sections below give what it reached, and the last one where it stood.
 
 Stage times
 -----------
@@ -92,3 +92,34 @@ Hook time (s)                           4,611           8,696
 ======================================  ==============  ==============
 
 groute-03 probes the same load and slew repair on placement estimates.
+
+Detailed routing
+----------------
+
+Detailed routing on 12 threads started at 18:11 and reached zero markers in 47.5 minutes::
+
+    [INFO DRT-0199]   Number of violations = 39944.     (pass 0, 16 min 40 s)
+    [INFO DRT-0199]   Number of violations = 14415.
+    [INFO DRT-0199]   Number of violations = 12806.
+    [INFO DRT-0199]   Number of violations = 557.
+    [INFO DRT-0199]   Number of violations = 32.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 8349847 um.
+    Total number of vias = 673589.
+
+The antenna hook after it found 37 nets over the ratio, inserted 72 diodes and routed them to zero
+markers again; its second round found one net and inserted one diode.
+
+The hook took 1,700 s, and detailed routing with it 1 h 22 min. The final stage (fill, the final
+report and the GDS) followed, and route-08's base layout had its GDS at 19:36, with a design area of
+3,630,920 um2 at 52% (macros included; about 1.474 mm2 of cells).
+
+Where the run stood
+-------------------
+
+At this record, ``make signoff`` had gone on to the ``eco`` target: sign-off's extraction of the
+routed base database, then the timing ECO, the views and the full sign-off. None of those has a
+figure here, so route-08 gives no sign-off figure, and signoff/pending keeps eco-05's. Its build
+folder holds every stage up to the base GDS; a clean clone of this commit over that folder goes on
+from the ECO (``scripts/restore_mtime.py`` and ``scripts/stale_stages.py``; a dry run of ``make
+cts`` in a clean clone over a copy of the folder, taken after the tree, found nothing to redo).

@@ -23,8 +23,9 @@ items with their figures and causes.
 No `make signoff` from a clean checkout has yet run to the end. route-08, the first, runs commit
 95ed6d1 (port registers moved off the far-sink chains, DRC with the kit's main rules as at a
 release) on a machine on which each single-threaded step takes 2.3 to 2.5 times as long as before:
-it reached global routing with -1.350 ns after the hook's repairs, and was in detailed routing when
-its record was written. A build folder kept over a new checkout goes on from its last saved stage
+it reached global routing with -1.350 ns after the hook's repairs and a routed GDS of the base
+layout in 5 h 36 min (zero router markers, no antenna violation), and was in the timing ECO when its
+record was written, with no sign-off figure yet. A build folder kept over a new checkout goes on from its last saved stage
 (below), so a later `make signoff` over route-08's folder starts where it stopped.
 
 The RTL is frozen. The outline is fixed from route-03's cell area after routing (1.4662 mm2 of
