@@ -102,8 +102,12 @@ $(ECO_GDS): $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/parasitics.tcl flow/ho
 # hand-off views in build/views: GDS, netlist, SPEF and SDC from the final
 # stage, LEF and Liberty from the abstract step, one session per corner,
 # because with both corners loaded the fast view takes the slow corner's
-# clock-to-output
+# clock-to-output; the abstract step times the final stage's SPEF, and it
+# loads the platform's layer values in the place of flow/parasitics.tcl,
+# which sets both corners and stops a session of one corner (STA-0107 in
+# route-08)
 VIEWS = build/views
+VIEWS_RC = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 views: eco
 	$(MAKE) --no-print-directory $(VIEWS)/yeovil_tsu.sdc
@@ -111,7 +115,7 @@ views: eco
 $(VIEWS)/yeovil_tsu.sdc: $(ECO_GDS)
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-	  $(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco CORNERS=$$corner do-generate_abstract || exit 1; \
+	  $(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco CORNERS=$$corner LAYER_PARASITICS_FILE=$(VIEWS_RC) do-generate_abstract || exit 1; \
 	  cp $(FINAL_RESULTS)/yeovil_tsu_$$corner.lib $(VIEWS)/ || exit 1; \
 	done
 	cp $(FINAL_RESULTS)/yeovil_tsu.lef $(VIEWS)/
