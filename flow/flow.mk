@@ -4,7 +4,8 @@ CI_WORK = build/ci
 ORFS_RESULTS = results/ihp-sg13g2/yeovil_tsu/base
 
 FLOW_RESULTS = $(FLOW_WORK)/$(ORFS_RESULTS)
-FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/yeovil_tsu/eco
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/yeovil_tsu/eco
+FINAL_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/yeovil_tsu/final
 
 .PHONY: synth floorplan place cts route finish eco views check-floorplan ci-flow check-floorplan-case
 
@@ -83,21 +84,32 @@ check-floorplan-case:
 ECO_INPUT = build/signoff/eco_input
 ECO_SETUP_ITERATIONS = 2000
 
-# the stage is a file target, so that a saved result is kept while its
+# the stages are file targets, so that a saved result is kept while its
 # inputs are unchanged; finish is a phony target and is made first
-ECO_GDS = $(FINAL_RESULTS)/6_final.gds
+ECO_GDS = $(ECO_RESULTS)/6_final.gds
+FINAL_GDS = $(FINAL_RESULTS)/6_final.gds
 
 eco: finish
-	$(MAKE) --no-print-directory $(ECO_GDS)
+	$(MAKE) --no-print-directory $(FINAL_GDS)
 
 $(ECO_GDS): $(FLOW_RESULTS)/6_final.odb flow/eco.tcl flow/parasitics.tcl flow/hooks/detail_route_antennas.tcl constraints/func.sdc
 	signoff run $(SIGNOFF_CONFIG) -j 2 -D variant=base --only parasitics --out $(ECO_INPUT)
-	mkdir -p $(FINAL_RESULTS)
+	mkdir -p $(ECO_RESULTS)
 	$(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco ECO_SOURCE=$(FLOW_RESULTS) \
 	  ECO_PARASITICS=$(ECO_INPUT)/parasitics ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) \
 	  run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	cp $(FINAL_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/6_final.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report do-gds
+
+# router markers that the ECO's routing left are routed again in the final
+# variant, which the views, sign-off and the own checks read
+$(FINAL_GDS): $(ECO_GDS) flow/route_markers.tcl flow/hooks/detail_route_antennas.tcl
+	mkdir -p $(FINAL_RESULTS)
+	$(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=final MARKER_SOURCE=$(ECO_RESULTS) \
+	  run RUN_SCRIPT=flow/route_markers.tcl RUN_LOG_NAME_STEM=6_0_markers
+	cp $(ECO_RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_final.sdc
+	$(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=final SKIP_REPORT_METRICS=1 do-6_report do-gds
 
 # hand-off views in build/views: GDS, netlist, SPEF and SDC from the final
 # stage, LEF and Liberty from the abstract step, one session per corner,
@@ -112,10 +124,10 @@ VIEWS_RC = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 views: eco
 	$(MAKE) --no-print-directory $(VIEWS)/yeovil_tsu.sdc
 
-$(VIEWS)/yeovil_tsu.sdc: $(ECO_GDS)
+$(VIEWS)/yeovil_tsu.sdc: $(FINAL_GDS)
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-	  $(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco CORNERS=$$corner LAYER_PARASITICS_FILE=$(VIEWS_RC) do-generate_abstract || exit 1; \
+	  $(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=final CORNERS=$$corner LAYER_PARASITICS_FILE=$(VIEWS_RC) do-generate_abstract || exit 1; \
 	  cp $(FINAL_RESULTS)/yeovil_tsu_$$corner.lib $(VIEWS)/ || exit 1; \
 	done
 	cp $(FINAL_RESULTS)/yeovil_tsu.lef $(VIEWS)/

@@ -2,10 +2,11 @@ include = "signoff/yeovil_tsu.limits.toml"
 design = "design.json"
 patience = 4
 
-# the final layout is the timing ECO's; the ECO itself reads the parasitics
-# of the routed base database (-D variant=base)
+# the final layout is the timing ECO's with the router's leftover markers
+# routed again; the ECO itself reads the parasitics of the routed base
+# database (-D variant=base)
 [vars]
-variant = "eco"
+variant = "final"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/yeovil_tsu/base/1_2_yosys.v"
