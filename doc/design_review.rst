@@ -15,9 +15,9 @@ placement, the clock tree, global routing and detailed routing (``place-06``,
 ``cts-04``, ``route-01``, ``route-02``, ``route-03``, and on the column
 floorplan ``route-05`` and ``route-06``, whose routed databases the timing ECOs
 ``eco-01``, ``eco-04`` and ``eco-05`` took on to a GDS, and ``route-08``, a
-``make signoff`` from a clean checkout, through detailed routing), and the power, IR and
-current-density checks have been run on route-02, route-03, route-05, eco-01,
-eco-04 and eco-05.
+``make signoff`` from a clean checkout, through its timing ECO and the full
+sign-off), and the power, IR and current-density checks have been run on
+route-02, route-03, route-05, eco-01, eco-04, eco-05 and route-08.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +171,9 @@ eco-04 and eco-05.
        82%. ``eco-01`` (route-05 after the timing ECO): largest tap
        28.8 mA, drop 0.765%, the worst Metal1 rail at 82%. ``eco-04``
        and ``eco-05`` (route-06 after the timing ECO): largest tap
-       29.1 mA, drop 0.79%, the worst Metal1 rail at 76% and 77%
+       29.1 mA, drop 0.79%, the worst Metal1 rail at 76% and 77%.
+       ``route-08``: largest tap 29.0 mA, drop 0.78%, the worst Metal1
+       rail at 79%
    * - B2
      - serious
      - A macro clock lead of 0.5 ns at slow is about 0.27 ns at fast, against
@@ -189,7 +191,9 @@ eco-04 and eco-05.
        and memory-test modes; the lead itself is not kept (open).
        ``route-06``: least lead -0.262 ns fast after the tree, hold
        -0.253 ns at slow at bank 3's dependency memory after routing;
-       ``eco-04`` and ``eco-05`` meet hold there at every corner
+       ``eco-04`` and ``eco-05`` meet hold there at every corner.
+       ``route-08``: least lead -0.300 ns fast at global route; its
+       sign-off meets hold in every mode at every corner
    * - B3
      - serious
      - Word-aligned lists hold 1,024 tasks of five successors, 5,120 slots.

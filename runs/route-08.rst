@@ -10,8 +10,12 @@ miss), and sign-off's DRC runs the kit's main rules only, as a release run does 
 (``NUM_CORES``), as route-07 did.
 
 This machine is slower than the one that ran route-07: a Xeon at 2.0 GHz, on which every
-single-threaded step takes 2.3 to 2.5 times as long. The run had not finished when this record was
-written; the sections below give what it reached, and the last one where it stood.
+single-threaded step takes 2.3 to 2.5 times as long. The first session's stop ended the run in the
+timing ECO, after the base GDS. It went on in the next session in a clean clone of commit bcfdcbf
+(the same flow, with records added) whose ``build/`` was linked to the run's build folder:
+``scripts/stale_stages.py`` found none of the 15 saved stages stale, and ``make signoff`` started
+at the ECO's input extraction. The views stopped once (below), were mended by commit 6408ac5, and
+``make signoff`` in the clone brought up to that commit went on from the views to the end.
 
 Stage times
 -----------
@@ -114,12 +118,148 @@ The hook took 1,700 s, and detailed routing with it 1 h 22 min. The final stage 
 report and the GDS) followed, and route-08's base layout had its GDS at 19:36, with a design area of
 3,630,920 um2 at 52% (macros included; about 1.474 mm2 of cells).
 
-Where the run stood
--------------------
+Timing ECO
+----------
 
-At this record, ``make signoff`` had gone on to the ``eco`` target: sign-off's extraction of the
-routed base database, then the timing ECO, the views and the full sign-off. None of those has a
-figure here, so route-08 gives no sign-off figure, and signoff/pending keeps eco-05's. Its build
-folder holds every stage up to the base GDS; a clean clone of this commit over that folder goes on
-from the ECO (``scripts/restore_mtime.py`` and ``scripts/stale_stages.py``; a dry run of ``make
-cts`` in a clean clone over a copy of the folder, taken after the tree, found nothing to redo).
+Sign-off's extraction of the routed base database took 902 s (20:15 to 20:30). On it, the base
+layout reads -2.629 ns and -2,330.6 ns of TNS at the slow corner, and hold -0.128 ns. The ECO
+(``flow/eco.tcl``) then ran as in eco-05::
+
+    [INFO RSZ-0034] Found 931 slew violations.
+    [INFO RSZ-0038] Inserted 641 buffers in 928 nets.
+    [INFO RSZ-0094] Found 3094 endpoints with setup violations.
+        final | 0 | 3135 | 0 | 0 | 649 | +0.7% | -2.728 | -1266.8 | -891.4 | 2641 | u_ready_queue.order\[106\]$_DFF_P_/D
+    [INFO RSZ-0032] Inserted 139 hold buffers.
+    [INFO FLW-0981] timing ECO: 88135 cells locked in legalization
+    [INFO FLW-0980] timing ECO: 5487 nets changed
+
+The repairs took 15 minutes. The setup repair's own worst slack did not move (-2.723 at its start):
+it counts the wires of every net that the load repair split twice, as eco-05 found, and sign-off
+reads -0.782 ns on the result. Its worst path on the base extraction runs through two weak gates
+into long nets, a sg13g2_nand4_1 into 136 fF (2.42 ns slew, 1.98 ns of delay) and a
+sg13g2_a221oi_1 into 106 fF (2.10 ns, 1.72 ns), which the load repair's 1 ns limit buffers.
+
+Detailed routing of the changed nets ran 1 h 11 min and ended at 3 markers; the antenna hook found
+68 nets over the ratio, put in 138 diodes and routed again to 5 markers, then 9 diodes more, and
+left no antenna violation and 7 shorts on Metal2::
+
+    [INFO DRT-0199]   Number of violations = 47846.     (pass 0)
+    [INFO DRT-0199]   Number of violations = 10402.
+    ...
+    [INFO DRT-0199]   Number of violations = 3.         (last pass)
+    [INFO FLW-0963] round 1: 185 pins on failing nets, 10676 fill cells taken out near them
+    [INFO GRT-0015] Inserted 138 diodes.
+    [INFO FLW-0963] round 2: 15 pins on failing nets, 866 fill cells taken out near them
+    [INFO GRT-0015] Inserted 9 diodes.
+    Viol/Layer      Metal2
+    Short                7
+
+The ECO's database was written at 22:59, its GDS at 23:05.
+
+Views
+-----
+
+The hand-off views stopped at their first abstract session::
+
+    [ERROR STA-0107] fast is not the name of a scene.
+
+Each corner's Liberty view is written in a session of that corner alone, and
+``flow/parasitics.tcl``, which the flow loads in every session, sets values for both corners. Commit
+6408ac5 gives the abstract sessions the platform's layer values instead; the abstract times the
+final stage's SPEF, so the views' timing does not change. The views were then written in 38 s a
+corner, and sign-off started at 23:22.
+
+Sign-off
+--------
+
+``signoff run signoff/yeovil_tsu.toml -j 8`` on the ECO's layout (variant ``eco``) ran 45 minutes,
+the longest group the RTL comparison (2,715 s)::
+
+    OPEN  electrical   16 of 28 items passed, 420 s
+    OPEN  slack        61 of 63 items passed, 426 s
+    FAIL  clocks       21 of 22 items passed, 958 s
+            fail pending/*: nothing fails under the pending row yeovil_tsu:clocks: remove the row
+    FAIL  routing      4 of 6 items passed, 1725 s
+            fail shorts: 1 shorts: _038388_ to _038496_ on Metal2 at 2132.160 1293.600 um
+    PASS  drc          3 of 3 items passed, 1968 s
+    FAIL  lvs          11 of 12 items passed, 2022 s
+            fail shorts: 1 shorts: _038388_ [_118997_/Y (2129.76, 1328.67)] with _038496_ [_119105_/Y (2135.04, 1290.87)]
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for yeovil_tsu: run once with --record, and commit it
+    SIGNOFF FAIL yeovil_tsu (not signed off): 24 passed; failed: routing, lvs, clocks, record; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Every other group passed: lock, design, size, structure, bench, placement, equivalence, crossings,
+coverage, antenna, parasitics, corners, grid, constraints, exceptions, SDC, gate-level simulation
+(24 of 24, memory BIST included), macros, power, IR, DRC with the kit's main rules (the front,
+back and well decks took 866, 848 and 535 s), mutants and the RTL comparison. The misses::
+
+    fail setup/func/slow_1p08V_125C: -0.78224 ns (at least 0), u_ready_queue.order[23]$_DFF_P_/Q to u_ready_queue.g_entry[1].final_q$_DFF_P_/D; 625 of 21520 endpoints miss, by 116.5 ns in all
+    fail slew/func/slow_1p08V_125C: 13 pins over; worst u_xbar.g_memory[3].u_memory.u_macro/A_DIN[39] 0.7641 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 9 pins over; worst wire58691/X 369.5 fF (at most 300)
+
+The memory-test mode has the same setup miss; slew and load miss alike in all three modes. Hold is
+met in every mode at every corner, the least +0.005 ns at the fast corner at a memory's BIST address
+(eco-05's shift-mode miss at the scan input is gone). Port skew is met: 0.213 ns at the slow corner
+at u_intake.arrival_task[9] (eco-05: 0.795 ns), the port register that the tree step moved, so the
+clocks row of signoff/pending stood under nothing and failed that group. The record check is new in
+this version of sign-off: it wants the run's main figures in ``runs/signoff.csv``, written by a run
+with ``--record``.
+
+The worst path launches at u_ready_queue.order[23] with its clock at 3.181 ns and ends at a
+register behind a clock gate whose clock arrives at 2.559 ns, 0.62 ns earlier::
+
+         3   96.1086    0.5019    0.6955    3.8762 v u_ready_queue.order[23]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+         ...
+         1   35.4896    0.5368    0.5539    9.9546 ^ _170494_/Y (sg13g2_nor4_2)
+         ...
+         1    3.3268    0.1135    0.0686   11.4300 ^ _171195_/Y (sg13g2_o21ai_1)
+                                           -0.7822   slack (VIOLATED)
+
+Figures (``report.json``): 119,210 cells in the synthesized netlist, 1.5086 mm2 of cells, 8.359 m of
+wire, 135.29 mW, setup -0.782 ns and hold +0.005 ns.
+
+==================================  ==============  ==============
+Sign-off                            eco-05          route-08
+==================================  ==============  ==============
+Setup WNS, slow, func (ns)          -0.829          -0.782
+Setup TNS, slow, func (ns)          -150.9          -116.5
+Failing setup endpoints             724             625
+Hold WNS, func (ns)                 met             met
+Hold WNS, shift (ns)                -0.043 slow     met
+Slew violations, slow               37              13
+Load violations, slow               15              9
+Port skew, slow (ns)                0.795           0.213
+Router shorts                       0               2 (1 pair)
+==================================  ==============  ==============
+
+Own checks
+----------
+
+On the ECO's results, with ``build/signoff/yeovil_tsu`` as sign-off's output::
+
+    scan chains: 9640 scan flops, chains of 1205 to 1205, ring segment chain 0, positions 0 to 88: passed
+    scan shift: 1333 cycles through all eight chains, 0 mismatches, 0 unknown: passed
+    clock trunk: clk routed at 0.4 um on Metal2 to Metal4 (minimum 0.2) to the first branch: passed
+    clock figures, slow: utilization 52.61% (1.5086 mm2 of cells, 2.1573 of macros, 6.9678 of core),
+                         clk 9551 registers, insertion 2.615 to 3.967 ns, skew 1.352; ring_clk skew 0.253
+    clock figures, fast: clk insertion 1.239 to 1.896 ns, skew 0.657; ring_clk skew 0.114
+
+Supply, from sign-off's power and IR runs (135.3 mW, 0.72% drop on VDD and 0.78% on VSS)::
+
+    current density: 0 items over the limit; net VDD: worst Metal1 wire at 79% of its limit; net VSS: 77%
+    grid load map: 140.9 mA a rail at 1.25 times; largest tap north 0.85, 29.0 mA, needing 3.9 um
+                   of TopMetal1 and 41 TopVia1 cuts (taps are 8 um); balanced taps at 0.17 0.56 0.87
+                   against the placed 0.20 0.55 0.85; 0 taps short of their width
+
+Router markers
+--------------
+
+The short that sign-off found is one of the 7 that the ECO's routing left; the router's checker
+(``drt::check_drc``) on the saved database finds 2 markers, both between _038388_ and _038496_, in
+297 s. ``flow/route_markers.tcl`` (commit 819b57f) runs that checker on the ECO's database, takes out
+the wires of every net that a marker names, routes them again from a new incremental global route,
+and repeats while markers are left, up to three rounds; its result is the flow variant ``final``,
+which the views and sign-off read from that commit on. Its first run, by hand on route-08's ECO
+database on 4 threads, found the 2 markers and routed the two nets again; the router's passes then
+stood at 4 spacing markers on Metal2, and the run had not ended when this record was written, so no
+sign-off figure comes from it.
