@@ -251,6 +251,25 @@ Supply, from sign-off's power and IR runs (135.3 mW, 0.72% drop on VDD and 0.78%
                    of TopMetal1 and 41 TopVia1 cuts (taps are 8 um); balanced taps at 0.17 0.56 0.87
                    against the placed 0.20 0.55 0.85; 0 taps short of their width
 
+Recorded run
+------------
+
+With signoff/pending brought to these figures (the clocks row taken out, rows for the short in
+routing and LVS, and the slack, electrical and memory-lead rows renewed; commit 819b57f), a second
+full run on the same layout, ``signoff run signoff/yeovil_tsu.toml -j 8 -D variant=eco --record``,
+ran 47 minutes beside other work::
+
+    OPEN  electrical   16 of 28 items passed, 692 s
+    OPEN  slack        61 of 63 items passed, 836 s
+    PASS  clocks       21 of 21 items passed, 1024 s
+    OPEN  routing      4 of 6 items passed, 1435 s
+    OPEN  lvs          11 of 12 items passed, 1918 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN yeovil_tsu (not signed off): 25 passed; open: routing, lvs, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures equal the first run's. ``runs/signoff.csv`` is the file that it wrote, committed as it
+is.
+
 Router markers
 --------------
 
@@ -260,6 +279,19 @@ The short that sign-off found is one of the 7 that the ECO's routing left; the r
 the wires of every net that a marker names, routes them again from a new incremental global route,
 and repeats while markers are left, up to three rounds; its result is the flow variant ``final``,
 which the views and sign-off read from that commit on. Its first run, by hand on route-08's ECO
-database on 4 threads, found the 2 markers and routed the two nets again; the router's passes then
-stood at 4 spacing markers on Metal2, and the run had not ended when this record was written, so no
-sign-off figure comes from it.
+database on 4 threads beside the sign-off runs, took 76 minutes::
+
+    [INFO FLW-0990] route markers: check 1, 2 markers naming 2 nets: _038388_ _038496_
+    [INFO DRT-0199]   Number of violations = 69.       (pass 0, after 10 minutes of global route)
+    [INFO DRT-0199]   Number of violations = 65.
+    [INFO DRT-0199]   Number of violations = 66.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 2.        (18 minutes)
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.        (19 minutes; 58 minutes of detailed routing in all)
+    [INFO FLW-0990] route markers: check 2, 0 markers naming 0 nets:
+    [INFO ANT-0002] Found 0 net violations.
+
+The rest of the stage's recipe (its SDC, the final report and the GDS) was then run by hand with
+the same commands.

@@ -17,11 +17,14 @@ rules), clock tree and port skew, and hold in every mode pass. Setup misses by 0
 corner at 625 endpoints, in the ready queue, where registers behind clock gates are clocked up to
 0.62 ns before their launching registers. 13 memory data inputs break their slew limit and 9 pins
 their load limit. The ECO's routing left one pair of nets shorted on Metal2, which fails routing
-and LVS. The record check, new in this version of sign-off, wants a recorded row of figures.
-`signoff/pending` lists every open item with its figure and cause. Since commit 819b57f the flow
-routes the nets of such leftover markers again (`flow/route_markers.tcl`, flow variant `final`,
-which the views and sign-off read). Its first run on route-08's database had not ended when this
-was written, so sign-off has not read it.
+and LVS; a row in `runs/signoff.csv` was missing for the record check, new in this version of
+sign-off, and the pending row of port skew, now met, stood under nothing. With `signoff/pending`
+brought to these figures, a second full run on the same layout with `--record` (commit 819b57f)
+ended SIGNOFF OPEN: every item passes or stands in `signoff/pending` with its figure and cause, and
+`runs/signoff.csv` holds its main figures, which the record check compares later runs with.
+Since that commit the flow routes the nets of such leftover markers again
+(`flow/route_markers.tcl`, flow variant `final`, which the views and sign-off read); on route-08's
+ECO database it found the two nets, routed them again and left no marker by the router's checker.
 
 route-08 ran on a machine on which each single-threaded step takes 2.3 to 2.5 times as long as it
 did for the earlier runs: 5 h 36 min from an empty build folder to the routed base GDS, then 30
@@ -83,8 +86,8 @@ installs docutils from PyPI where it is missing.
 | `make test` | the CI set: the documents render, the floorplan, scan and reset checkers refuse their bad cases, the four-state reset check on the RTL, lock, design, bench and mutants through `signoff`, the flow through placement with its checks in every mode and the scan chains, and `signoff run --early` on the placed database; `.ci/run` runs the bench half and the placement half side by side, 7 to 13 minutes in a clean clone |
 | `make bench` | every testbench run on the RTL through `signoff` |
 | `make place` | synthesis, floorplan, power grid, placement with scan stitching and setup repair, in `build/flow` |
-| `make cts`, `make route`, `make finish`, `make eco`, `make views` | clock tree with memory clock chains, far-sink buffers, timing repair and shift-mode hold repair, routing, GDS, the timing ECO on sign-off's extraction of the routed database (flow variant `eco`, which sign-off and the own checks read), and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
-| `make signoff` | the hand-off views, then every sign-off check (outside CI) |
+| `make cts`, `make route`, `make finish`, `make eco`, `make views` | clock tree with memory clock chains, far-sink buffers, timing repair and shift-mode hold repair, routing, GDS, the timing ECO on sign-off's extraction of the routed database (flow variant `eco`), the nets of the router's leftover markers routed again (flow variant `final`, which sign-off and the own checks read), and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make signoff` | the hand-off views, then every sign-off check (outside CI); after a change that moves the main figures, `signoff run signoff/yeovil_tsu.toml --record` writes them to `runs/signoff.csv`, which is committed as the tool writes it |
 | `make scan-chains`, `make scan-shift` | chain structure and balance, and a shift simulation through all eight chains, on the final netlist |
 | `make xcheck` | four-state simulation (Icarus) showing no control output unknown after reset |
 | `make clock-trunk`, `make clock-figures` | the clk trunk's width from the pin to the first branch, and utilization, skew and insertion delay per corner, on the final database |
