@@ -49,8 +49,18 @@ for {set round 1} {1} {incr round} {
     utl::warn FLW 991 "route markers: $markers markers left after $rounds rounds"
     break
   }
+  # the router rips up and reroutes the clk trunk, with its non-default
+  # rule, beside the nets that it routes again: in the first run of this
+  # stage on route-08 it left clk without complete parasitics in sign-off's
+  # extraction; as in the timing ECO, nets with a non-default rule are
+  # routed anew from their guides
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
   global_route -start_incremental
-  foreach name $names {
+  foreach name [lsort -unique $names] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
