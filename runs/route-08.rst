@@ -295,3 +295,18 @@ database on 4 threads beside the sign-off runs, took 76 minutes::
 
 The rest of the stage's recipe (its SDC, the final report and the GDS) was then run by hand with
 the same commands.
+
+Sign-off groups on that result (variant ``final``), each in a folder of its own, beside the
+recorded run::
+
+    FAIL  parasitics   0 of 3 items passed, 493 s
+            fail slow_1p08V_125C: 1 of 91318 loaded nets have no or partial parasitics (unrouted or open?): clk
+    OPEN  slack        58 of 63 items passed, 495 s
+            fail setup/func/slow_1p08V_125C: -0.7085 ns (at least 0), u_ready_queue.order[494]$_DFF_P_/Q to u_ready_queue.order[106]$_DFF_P_/D; 617 of 21520 endpoints miss, by 111.8 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.021816 ns (at least 0), g_bank[3].u_bank.cfg_access_index[6]$_SDFFE_PN0P_/Q to g_bank[3].u_bank.u_dependency.u_macro/B_ADDR[6]; 4 of 21512 endpoints miss, by 0.06922 ns in all
+
+The stage's incremental route left net clk, the trunk with its non-default rule, without complete
+parasitics, so these timing figures do not stand. The timing ECO routes every net with a
+non-default rule anew from its guides for that reason (route-05's trial, recorded in
+``flow/eco.tcl``), and the stage did not; commit fde9f53 makes it do so. That version has not been
+run.

@@ -23,8 +23,13 @@ brought to these figures, a second full run on the same layout with `--record` (
 ended SIGNOFF OPEN: every item passes or stands in `signoff/pending` with its figure and cause, and
 `runs/signoff.csv` holds its main figures, which the record check compares later runs with.
 Since that commit the flow routes the nets of such leftover markers again
-(`flow/route_markers.tcl`, flow variant `final`, which the views and sign-off read); on route-08's
-ECO database it found the two nets, routed them again and left no marker by the router's checker.
+(`flow/route_markers.tcl`, flow variant `final`, which the views and sign-off read). Its first run,
+on route-08's ECO database, routed the two nets again and left no marker by the router's checker,
+but it also left net clk without complete parasitics in sign-off's extraction, so that sign-off's
+parasitics check failed on it and its timing there (setup -0.709 ns, hold -0.022 ns at the fast
+corner at 4 memory address inputs) does not stand. Commit fde9f53 routes the clk trunk anew in that
+stage, as the timing ECO does; it has not been run yet, and sign-off has not read a final variant
+made by it.
 
 route-08 ran on a machine on which each single-threaded step takes 2.3 to 2.5 times as long as it
 did for the earlier runs: 5 h 36 min from an empty build folder to the routed base GDS, then 30
