@@ -305,8 +305,12 @@ recorded run::
             fail setup/func/slow_1p08V_125C: -0.7085 ns (at least 0), u_ready_queue.order[494]$_DFF_P_/Q to u_ready_queue.order[106]$_DFF_P_/D; 617 of 21520 endpoints miss, by 111.8 ns in all
             fail hold/func/fast_1p32V_m40C: -0.021816 ns (at least 0), g_bank[3].u_bank.cfg_access_index[6]$_SDFFE_PN0P_/Q to g_bank[3].u_bank.u_dependency.u_macro/B_ADDR[6]; 4 of 21512 endpoints miss, by 0.06922 ns in all
 
-The stage's incremental route left net clk, the trunk with its non-default rule, without complete
-parasitics, so these timing figures do not stand. The timing ECO routes every net with a
+    OPEN  lvs          11 of 12 items passed, 1872 s
+            fail opens: 1 opens: clk is in 3 pieces, the smallest with delaybuf_88_clk/A (1746.48, 334.53)
+
+LVS finds the short gone and net clk open. The routing and DRC groups of that folder had not ended
+when this record was written. The stage's incremental route left net clk, the trunk with its
+non-default rule, open in three pieces, so these timing figures do not stand. The timing ECO routes every net with a
 non-default rule anew from its guides for that reason (route-05's trial, recorded in
 ``flow/eco.tcl``), and the stage did not; commit fde9f53 makes it do so. That version has not been
 run.

@@ -25,8 +25,8 @@ ended SIGNOFF OPEN: every item passes or stands in `signoff/pending` with its fi
 Since that commit the flow routes the nets of such leftover markers again
 (`flow/route_markers.tcl`, flow variant `final`, which the views and sign-off read). Its first run,
 on route-08's ECO database, routed the two nets again and left no marker by the router's checker,
-but it also left net clk without complete parasitics in sign-off's extraction, so that sign-off's
-parasitics check failed on it and its timing there (setup -0.709 ns, hold -0.022 ns at the fast
+but it also left net clk open in three pieces (sign-off's LVS; its short was gone), so that
+sign-off's parasitics check failed on clk and its timing there (setup -0.709 ns, hold -0.022 ns at the fast
 corner at 4 memory address inputs) does not stand. Commit fde9f53 routes the clk trunk anew in that
 stage, as the timing ECO does; it has not been run yet, and sign-off has not read a final variant
 made by it.
