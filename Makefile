@@ -27,7 +27,7 @@ endif
 
 .PHONY: all ci test cases bench bench-ci mutants coverage early docs unit-cells signoff \
 	scan-chains scan-shift xcheck scan-cases xcheck-case ci-scan picture \
-	clock-trunk clock-figures current-density grid-load-map own-cases
+	clock-trunk clock-figures current-density grid-load-map own-cases density-case
 
 all: place
 
@@ -113,6 +113,13 @@ grid-load-map:
 	openroad -python -exit scripts/grid_load_map.py --power $(SIGNOFF_OUT)/power/instances.tsv --odb $(FINAL_ODB) \
 	  --taps $(call grid_setting,GRID_TAP_POSITIONS) --tap-width $(call grid_setting,GRID_STRAP_WIDTH) \
 	  --band-width $(call grid_setting,GRID_BAND_WIDTH)
+
+# the solver's outputs for the current-density case, logs cut to its report
+# as sign-off keeps them
+density-case:
+	set -o pipefail; cd tests/cases/current_density_bad && for net in VDD VSS; do \
+	  NET=$$net openroad -exit -no_splash -threads 1 solve_grid.tcl | sed -n '/PSM-0040/,$$p' > ir/$$net.log || exit 1; \
+	done
 
 # each bad case must fail its check
 own-cases:
