@@ -126,8 +126,17 @@ own-cases:
 	DEF=tests/cases/clock_trunk_bad/routed.def openroad -exit -threads 1 scripts/clock_trunk.tcl; test $$? -eq 1
 	DEF=tests/cases/clock_figures_bad/placed.def SDC=tests/cases/clock_figures_bad/constraints.sdc CORNER=slow \
 	  UTILIZATION_MAX=$(UTILIZATION_MAX) openroad -exit -threads 1 scripts/clock_figures.tcl; test $$? -eq 1
+	mkdir -p build/cases/power
 	openroad -python -exit scripts/current_density.py --ir tests/cases/current_density_bad/ir \
-	  --def tests/cases/current_density_bad/grid.def; test $$? -eq 1
+	  --def tests/cases/current_density_bad/grid.def --layout build/cases/power/layout.json \
+	  | grep '^current density: [1-9][0-9]* items over'
+	sed '/LAYER TopMetal1 ( 18160 -26010 )/d' tests/cases/current_density_bad/grid.def > build/cases/power/one_tap_less.def
+	openroad -python -exit scripts/current_density.py --ir tests/cases/current_density_bad/ir \
+	  --def build/cases/power/one_tap_less.def | grep '^FAIL  VDD taps'
+	printf '{"inputs": {"grid.def": "%s"}}\n' $$(sha256sum < tests/cases/current_density_bad/grid.def | cut -c1-64) \
+	  > build/cases/power/report.json
+	openroad -python -exit scripts/current_density.py --ir tests/cases/current_density_bad/ir \
+	  --def build/cases/power/one_tap_less.def --report build/cases/power/report.json | grep '^FAIL  .* none of the files'
 	openroad -python -exit scripts/grid_load_map.py --power tests/cases/grid_load_map_bad/power.tsv \
 	  --def tests/cases/grid_load_map_bad/placed.def | grep '^grid load map: [1-9]'
 

@@ -1,5 +1,8 @@
 import argparse
 import csv
+import hashlib
+import heapq
+import json
 import math
 import os
 import re
@@ -17,6 +20,9 @@ REACH_UM = (2.0, 10.0, 50.0)
 # node pitch of the grid solver: ten tracks of the layer, at most 10 um
 NODE_PITCH_UM = 10.0
 NODE_PITCH_TRACKS = 10
+WORST_COUNT = 10
+# the solver's log gives total power to three digits
+TAP_TOLERANCE = 0.01
 
 
 class Failure(Exception):
@@ -42,6 +48,37 @@ def read_limits(path, derate):
     if not limits:
         raise Failure(f"{path}: no DCCURRENTDENSITY found")
     return limits, order
+
+
+def read_log(path):
+    text = Path(path).read_text() if Path(path).is_file() else ""
+    figures = {}
+    for key, label in (("watts", "Total power"), ("volts", "Supply voltage")):
+        match = re.search(rf"^{label}\s*:\s*(\S+)\s*[WV]\s*$", text, re.M)
+        if match is None:
+            raise Failure(f"{path}: no line '{label}'")
+        try:
+            figures[key] = float(match.group(1))
+        except ValueError:
+            raise Failure(f"{path}: unparsed line {match.group(0)}")
+    return figures
+
+
+# the figures must come from the database given, so its digest must be
+# among the inputs of the sign-off run
+def check_inputs(report_path, design_path):
+    try:
+        report = json.loads(Path(report_path).read_text())
+        inputs = report["inputs"]
+    except (OSError, ValueError, KeyError, TypeError):
+        raise Failure(f"{report_path}: no sign-off report with its inputs")
+    digest = hashlib.sha256()
+    with open(design_path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    if digest.hexdigest() not in inputs.values():
+        raise Failure(f"{design_path} is none of the files that the sign-off run of {report_path} read")
+    return report
 
 
 class Grid:
@@ -240,13 +277,45 @@ def load_design(arguments):
     return db
 
 
-def check_net(net_name, path, block, tech, limits, order, arguments, report):
+# the design's pin shapes of the net, which the IR analysis takes as its
+# sources, each named by its edge and its place along the core's width
+def tap_boxes(net, block):
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    taps = []
+    for port in net.getBTerms():
+        for pin in port.getBPins():
+            for box in pin.getBoxes():
+                if box.getTechLayer() is None:
+                    continue
+                middle_x = (box.xMin() + box.xMax()) / 2
+                middle_y = (box.yMin() + box.yMax()) / 2
+                side = "north" if middle_y > (die.yMin() + die.yMax()) / 2 else "south"
+                fraction = (middle_x - core.xMin()) / core.dx()
+                taps.append({"layer": box.getTechLayer().getName(),
+                             "box": (box.xMin(), box.yMin(), box.xMax(), box.yMax()),
+                             "name": f"{side} {fraction:.2f}", "amps": 0.0})
+    if not taps:
+        raise Failure(f"{net.getName()} has no pins to feed it")
+    return sorted(taps, key=lambda tap: (tap["name"].split()[0], tap["box"][0]))
+
+
+def tap_of(taps, layer, x, y):
+    for tap in taps:
+        box = tap["box"]
+        if tap["layer"] == layer and box[0] <= x <= box[2] and box[1] <= y <= box[3]:
+            return tap
+    return None
+
+
+def check_net(net_name, path, block, tech, limits, order, arguments):
     dbu = block.getDbUnitsPerMicron()
     net = block.findNet(net_name)
     if net is None or not net.getSigType() in ("POWER", "GROUND"):
         raise Failure(f"{path}: {net_name} is no supply net of the design")
     routing = {layer.getName(): layer.getRoutingLevel() for layer in tech.getLayers() if layer.getType() == "ROUTING"}
     wires, pins, cuts = collect_net(net, dbu)
+    taps = tap_boxes(net, block)
 
     indexes = {}
     wire_indexes = {}
@@ -267,18 +336,33 @@ def check_net(net_name, path, block, tech, limits, order, arguments, report):
 
     reaches = [round(reach * dbu) for reach in REACH_UM]
     groups = {}
+    worst = {"wire": [], "via": []}
 
-    def record(layer, kind, density, limit, unit, size, at):
+    def record(layer, kind, density, limit, unit, size, at, amps):
         group = groups.setdefault((layer, kind), {"count": 0, "over": 0, "worst": None})
         group["count"] += 1
         group["over"] += density > limit
         if group["worst"] is None or density > group["worst"][0]:
             group["worst"] = (density, limit, unit, size, at)
+        if kind in worst:
+            entry = (density / limit, group["count"], layer, density, unit, size, at, amps)
+            if len(worst[kind]) < WORST_COUNT:
+                heapq.heappush(worst[kind], entry)
+            else:
+                heapq.heappushpop(worst[kind], entry)
 
     via_rows = {}
     for layer0, x0, y0, layer1, x1, y1, current in read_currents(path, routing):
         amps = abs(current) * arguments.scale
         points = [round(value * dbu) for value in (x0, y0, x1, y1)]
+
+        # every element with one node on a tap carries that tap's current
+        # one way only, since the tap's nodes are held at the supply
+        first = tap_of(taps, layer0, *points[:2])
+        second = tap_of(taps, layer1, *points[2:])
+        if first is not second:
+            (first or second)["amps"] += amps
+
         if layer0 == layer1:
             if layer0 not in limits:
                 raise Failure(f"{path}: {layer0} has no current limit in {arguments.tech_lef}")
@@ -291,7 +375,7 @@ def check_net(net_name, path, block, tech, limits, order, arguments, report):
             on_grid = inside(wire_indexes[layer0], *points[:2]) and inside(wire_indexes[layer0], *points[2:]) \
                 and segment_width(wire_indexes[layer0], *points, reaches[:1]) > 0
             record(layer0, "wire" if on_grid else "pin", 1e3 * amps / (width / dbu), limits[layer0][1], "mA/um",
-                   f"{width / dbu:g} um wide", (x0, y0, x1, y1))
+                   width / dbu, (x0, y0, x1, y1), amps)
             continue
         if routing[layer0] > routing[layer1]:
             layer0, x0, y0, layer1, x1, y1 = layer1, x1, y1, layer0, x0, y0
@@ -330,32 +414,114 @@ def check_net(net_name, path, block, tech, limits, order, arguments, report):
             for unit in near:
                 unit[3]["amps"] += amps * unit[2] / total
     for cut, array in arrays.values():
-        record(cut, "via", 1e3 * array["amps"] / array["cuts"], limits[cut][1], "mA per cut", f"{array['cuts']} cuts",
-               array["at"])
+        record(cut, "via", 1e3 * array["amps"] / array["cuts"], limits[cut][1], "mA per cut", array["cuts"],
+               array["at"], array["amps"])
     stubs = sum(array["cuts"] for cut, array in arrays.values() if not array["amps"])
 
-    # worst item per layer
+    return {"net": net_name, "groups": groups, "stubs": stubs, "taps": taps,
+            "worst": {kind: sorted(entries, reverse=True) for kind, entries in worst.items()}}
+
+
+def place(at):
+    return f"({at[0]:g}, {at[1]:g})" + (f" to ({at[2]:g}, {at[3]:g})" if len(at) == 4 else "")
+
+
+# worst item per layer, and the taps against the rail's current from the log
+def print_rail(rail, order, expected, scale):
     over = 0
-    for (layer, kind), group in sorted(groups.items(), key=lambda entry: (order.index(entry[0][0]), entry[0][1] == "pin")):
+    rows = []
+    for (layer, kind), group in sorted(rail["groups"].items(),
+                                       key=lambda entry: (order.index(entry[0][0]), entry[0][1] == "pin")):
         density, limit, unit, size, at = group["worst"]
-        place = f"({at[0]:g}, {at[1]:g})" + (f" to ({at[2]:g}, {at[3]:g})" if len(at) == 4 else "")
         share = 100 * density / limit
         judged = kind != "pin"
         if judged:
             over += group["over"]
-            report.append((net_name, layer, kind, share))
         status = ("FAIL" if group["over"] else "pass") if judged else "note"
-        print(f"{status}  {net_name} {layer} {kind}s: {group['count']}, worst {density:.4g} {unit} of {limit:g} "
-              f"({share:.0f}%), {size}, at {place}, {group['over']} over"
+        size = f"{size:g} um wide" if kind != "via" else f"{size} cuts"
+        print(f"{status}  {rail['net']} {layer} {kind}s: {group['count']}, worst {density:.4g} {unit} of {limit:g} "
+              f"({share:.0f}%), {size}, at {place(at)}, {group['over']} over"
               + ("" if judged else ", inside instance pins and not judged"))
-    if stubs:
-        print(f"note  {net_name}: {stubs} cuts in arrays that carry no current")
-    return over
+        rows.append((layer, kind, group["count"], f"{density:.4g} {unit}", f"{limit:g} {unit}", f"{share:.0f}%",
+                     str(group["over"]) if judged else "not judged"))
+    if rail["stubs"]:
+        print(f"note  {rail['net']}: {rail['stubs']} cuts in arrays that carry no current")
+
+    carried = sum(tap["amps"] for tap in rail["taps"])
+    short = abs(carried - expected) > TAP_TOLERANCE * expected
+    print(f"{'FAIL' if short else 'pass'}  {rail['net']} taps: {len(rail['taps'])} carry {1e3 * carried:.2f} mA "
+          f"at {scale:g} times, the log's total power gives {1e3 * expected:.2f} mA"
+          + (": the analysis fed the rail elsewhere than at the design's pins" if short else ""))
+    for tap in rail["taps"]:
+        print(f"      {rail['net']} tap {tap['name']}: {1e3 * tap['amps'] / scale:.2f} mA, "
+              f"{1e3 * tap['amps']:.2f} mA at {scale:g} times")
+    return over + short, rows
+
+
+def csv_table(title, header, rows):
+    def cell(value):
+        text = str(value)
+        return f'"{text}"' if "," in text or '"' in text else text
+    lines = [f".. csv-table:: {title}", "   :header: " + ", ".join(f'"{name}"' for name in header), ""]
+    lines.extend("   " + ", ".join(cell(value) for value in row) for row in rows)
+    return "\n".join(lines) + "\n\n"
+
+
+def write_table(path, rails, layer_rows, scale, derate, source):
+    text = f".. generated by scripts/current_density.py (make power-report) from {source}\n\n"
+    rows = [[rail["net"], *row] for rail in rails for row in layer_rows[rail["net"]]]
+    text += csv_table(f"Current density at {scale:g} times, against {derate:g} of the LEF limits",
+                       ["Rail", "Layer", "Kind", "Items", "Worst", "Limit", "Share", "Over"], rows)
+    rows = []
+    for rail in rails:
+        for rank, (share, _, layer, density, unit, width, at, amps) in enumerate(rail["worst"]["wire"], start=1):
+            rows.append([rail["net"], rank, layer, place(at[:2]), place(at[2:]), f"{width:g}", f"{1e3 * amps:.3f}",
+                         f"{density:.4g}", f"{100 * share:.0f}%"])
+    text += csv_table(f"Worst wire segments at {scale:g} times",
+                       ["Rail", "Rank", "Layer", "From (um)", "To (um)", "Width (um)", "Current (mA)",
+                        "Density (mA/um)", "Share"], rows)
+    rows = []
+    for rail in rails:
+        for rank, (share, _, layer, density, unit, cuts, at, amps) in enumerate(rail["worst"]["via"], start=1):
+            rows.append([rail["net"], rank, layer, place(at), cuts, f"{1e3 * amps:.3f}", f"{density:.4g}",
+                         f"{100 * share:.0f}%"])
+    text += csv_table(f"Worst via arrays at {scale:g} times",
+                       ["Rail", "Rank", "Cut layer", "At (um)", "Cuts", "Current (mA)", "Per cut (mA)", "Share"], rows)
+    rows = []
+    for rail in rails:
+        carried = sum(tap["amps"] for tap in rail["taps"])
+        for tap in rail["taps"]:
+            box = tap["box"]
+            rows.append([rail["net"], tap["name"], f"{(box[0] + box[2]) / 2 / rail['dbu']:g}",
+                         f"{(box[2] - box[0]) / rail['dbu']:g}", f"{1e3 * tap['amps'] / scale:.2f}",
+                         f"{1e3 * tap['amps']:.2f}", f"{100 * tap['amps'] / carried:.1f}%"])
+    text += csv_table("Tap currents",
+                       ["Rail", "Tap", "Centre x (um)", "Width (um)", "Workload (mA)", f"At {scale:g} times (mA)",
+                        "Share of the rail"], rows)
+    Path(path).write_text(text.rstrip("\n") + "\n")
+
+
+def write_layout(path, block, rails, scale):
+    dbu = block.getDbUnitsPerMicron()
+
+    def microns(box):
+        return [value / dbu for value in box]
+
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    macros = [microns((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+              for box in (inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock())]
+    taps = [{"net": rail["net"], "name": tap["name"], "box": microns(tap["box"]), "milliamps": 1e3 * tap["amps"]}
+            for rail in rails for tap in rail["taps"]]
+    Path(path).write_text(json.dumps({
+        "die": microns((die.xMin(), die.yMin(), die.xMax(), die.yMax())),
+        "core": microns((core.xMin(), core.yMin(), core.xMax(), core.yMax())),
+        "macros": macros, "taps": taps, "scale": scale}, indent=1) + "\n")
 
 
 def main():
     parser = argparse.ArgumentParser(description="supply current density against the derated limits of the technology LEF")
-    parser.add_argument("--ir", required=True, help="folder with NET.current.csv from the sign-off IR check")
+    parser.add_argument("--ir", required=True, help="folder with NET.current.csv and NET.log from the sign-off IR check")
     parser.add_argument("--odb", help="the database that the IR check read")
     parser.add_argument("--def", dest="def_path", help="a DEF in place of the database")
     parser.add_argument("--lef", action="append", help="cell or macro LEF for --def, by default the kit's cells")
@@ -363,37 +529,59 @@ def main():
                                                            "ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"))
     parser.add_argument("--scale", type=float, default=1.25, help="factor on the analysed current")
     parser.add_argument("--derate", type=float, default=0.5, help="factor on the LEF limits")
+    parser.add_argument("--report", help="report.json of the sign-off run, whose inputs must hold the design read")
+    parser.add_argument("--table", help="reStructuredText tables to write")
+    parser.add_argument("--layout", help="die, memories and taps with their currents to write, for the drop maps")
     arguments = parser.parse_args()
 
     try:
         if bool(arguments.odb) == bool(arguments.def_path):
             raise Failure("give either --odb or --def")
+        source = "the IR outputs given"
+        if arguments.report:
+            report = check_inputs(arguments.report, arguments.odb or arguments.def_path)
+            source = f"sign-off's output of {report.get('name')} ({report.get('verdict')}) and the database it read"
         limits, order = read_limits(arguments.tech_lef, arguments.derate)
         files = sorted(Path(arguments.ir).glob("*.current.csv"))
         if not files:
             raise Failure(f"no current files in {arguments.ir}")
+        names = [path.name[:-len(".current.csv")] for path in files]
+        logs = {name: read_log(Path(arguments.ir) / f"{name}.log") for name in names}
+        supply = max(log["volts"] for log in logs.values())
+        if supply <= 0:
+            raise Failure(f"no supply voltage in the logs of {arguments.ir}")
         db = load_design(arguments)
         block = db.getChip().getBlock()
-        kinds = {block.findNet(path.name[:-len(".current.csv")]).getSigType()
-                 for path in files if block.findNet(path.name[:-len(".current.csv")])}
+        kinds = {block.findNet(name).getSigType() for name in names if block.findNet(name)}
         if not {"POWER", "GROUND"} <= kinds:
             raise Failure(f"current files for a power and a ground net expected, found {' '.join(path.name for path in files)}")
 
         print(f"limits at {arguments.derate:g} of the LEF: " +
               ", ".join(f"{name} {limit:g}" for name, (_, limit) in sorted(limits.items(), key=lambda entry: order.index(entry[0]))))
         print(f"currents scaled by {arguments.scale:g}")
-        over = 0
-        report = []
-        for path in files:
-            over += check_net(path.name[:-len(".current.csv")], path, block, db.getTech(), limits, order, arguments, report)
+        rails = []
+        for name, path in zip(names, files):
+            rails.append(check_net(name, path, block, db.getTech(), limits, order, arguments))
+            rails[-1]["dbu"] = block.getDbUnitsPerMicron()
     except Failure as failure:
         print(f"FAIL  {failure}")
         print("current density: could not be checked")
         return 1
 
-    for net_name in sorted({entry[0] for entry in report}):
-        worst = max((entry for entry in report if entry[0] == net_name), key=lambda entry: entry[3])
-        print(f"net {net_name}: worst {worst[1]} {worst[2]} at {worst[3]:.0f}% of its limit")
+    over = 0
+    layer_rows = {}
+    for rail in rails:
+        expected = arguments.scale * logs[rail["net"]]["watts"] / supply
+        failed, layer_rows[rail["net"]] = print_rail(rail, order, expected, arguments.scale)
+        over += failed
+    for rail in rails:
+        share, kind, layer = max((100 * group["worst"][0] / group["worst"][1], kind, layer)
+                                 for (layer, kind), group in rail["groups"].items() if kind != "pin")
+        print(f"net {rail['net']}: worst {layer} {kind} at {share:.0f}% of its limit")
+    if arguments.table:
+        write_table(arguments.table, rails, layer_rows, arguments.scale, arguments.derate, source)
+    if arguments.layout:
+        write_layout(arguments.layout, block, rails, arguments.scale)
     print(f"current density: {over} items over the limit")
     return 1 if over else 0
 
