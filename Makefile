@@ -27,7 +27,8 @@ endif
 
 .PHONY: all ci test cases bench bench-ci mutants coverage early docs unit-cells signoff \
 	scan-chains scan-shift xcheck scan-cases xcheck-case ci-scan picture \
-	clock-trunk clock-figures current-density grid-load-map own-cases density-case
+	clock-trunk clock-figures current-density grid-load-map own-cases density-case \
+	power-report
 
 all: place
 
@@ -114,6 +115,17 @@ grid-load-map:
 	  --taps $(call grid_setting,GRID_TAP_POSITIONS) --tap-width $(call grid_setting,GRID_STRAP_WIDTH) \
 	  --band-width $(call grid_setting,GRID_BAND_WIDTH)
 
+# drop of each rail with its map, current density with the worst segments
+# and vias, and each tap's current, at 1.25 times, as tables and pictures
+POWER_OUT ?= build/power
+
+power-report:
+	mkdir -p $(POWER_OUT) build/power
+	openroad -python -exit scripts/current_density.py --ir $(SIGNOFF_OUT)/ir --odb $(FINAL_ODB) \
+	  --report $(SIGNOFF_OUT)/report.json --table $(POWER_OUT)/current.rst --layout build/power/layout.json
+	$(PYTHON_EXE) scripts/drop_map.py --ir $(SIGNOFF_OUT)/ir --layout build/power/layout.json \
+	  --report $(SIGNOFF_OUT)/report.json --table $(POWER_OUT)/drop.rst --pictures $(POWER_OUT)
+
 # the solver's outputs for the current-density case, logs cut to its report
 # as sign-off keeps them
 density-case:
@@ -126,7 +138,7 @@ own-cases:
 	DEF=tests/cases/clock_trunk_bad/routed.def openroad -exit -threads 1 scripts/clock_trunk.tcl; test $$? -eq 1
 	DEF=tests/cases/clock_figures_bad/placed.def SDC=tests/cases/clock_figures_bad/constraints.sdc CORNER=slow \
 	  UTILIZATION_MAX=$(UTILIZATION_MAX) openroad -exit -threads 1 scripts/clock_figures.tcl; test $$? -eq 1
-	mkdir -p build/cases/power
+	mkdir -p build/cases/power/ir
 	openroad -python -exit scripts/current_density.py --ir tests/cases/current_density_bad/ir \
 	  --def tests/cases/current_density_bad/grid.def --layout build/cases/power/layout.json \
 	  | grep '^current density: [1-9][0-9]* items over'
@@ -137,6 +149,10 @@ own-cases:
 	  > build/cases/power/report.json
 	openroad -python -exit scripts/current_density.py --ir tests/cases/current_density_bad/ir \
 	  --def build/cases/power/one_tap_less.def --report build/cases/power/report.json | grep '^FAIL  .* none of the files'
+	cp tests/cases/current_density_bad/ir/*.log tests/cases/current_density_bad/ir/VSS.voltage.csv build/cases/power/ir
+	sed '3s/,[^,]*$$//' tests/cases/current_density_bad/ir/VDD.voltage.csv > build/cases/power/ir/VDD.voltage.csv
+	$(PYTHON_EXE) scripts/drop_map.py --ir build/cases/power/ir --layout build/cases/power/layout.json \
+	  | grep '^FAIL  .*VDD.voltage.csv:3: unparsed line'
 	openroad -python -exit scripts/grid_load_map.py --power tests/cases/grid_load_map_bad/power.tsv \
 	  --def tests/cases/grid_load_map_bad/placed.def | grep '^grid load map: [1-9]'
 
