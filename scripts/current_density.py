@@ -540,7 +540,7 @@ def main():
         source = "the IR outputs given"
         if arguments.report:
             report = check_inputs(arguments.report, arguments.odb or arguments.def_path)
-            source = f"sign-off's output of {report.get('name')} ({report.get('verdict')}) and the database it read"
+            source = f"sign-off's output of {report.get('name')} (SIGNOFF {report.get('verdict')}) and the database that it read"
         limits, order = read_limits(arguments.tech_lef, arguments.derate)
         files = sorted(Path(arguments.ir).glob("*.current.csv"))
         if not files:
