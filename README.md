@@ -97,6 +97,7 @@ installs docutils from PyPI where it is missing.
 | `make xcheck` | four-state simulation (Icarus) showing no control output unknown after reset |
 | `make clock-trunk`, `make clock-figures` | the clk trunk's width from the pin to the first branch, and utilization, skew and insertion delay per corner, on the final database |
 | `make current-density`, `make grid-load-map` | supply current density at 1.25 times against half the LEF limits, and tap sizes from the power run's load map, both from a sign-off run's output (`SIGNOFF_OUT`) |
+| `make power-report` | the electromigration and IR report at 1.25 times: each rail's drop with its map, current density with the worst segments and vias, and each tap's current, from a sign-off run's output (`SIGNOFF_OUT`, `FINAL_ODB`) into `build/power` (`POWER_OUT`) |
 | `make own-cases` | every own layout check on its committed failing case |
 | `make picture` | the layout picture from the final GDS |
 | `make cases` | regenerates the test inputs in `tests/cases/` from the reference model |
