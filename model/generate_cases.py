@@ -916,6 +916,23 @@ def secded_graph(blocked=False, single_successor=False, first_slot=16, root=40):
     return graph, root, tasks, joined
 
 
+def saturation_graph(tasks, instances, slots):
+    """Tasks of many instances that share one list of the given length. The list names one task
+    of each bank in turn, whose dependency count is 0 and stays 0."""
+    graph = Graph()
+    sinks = [0, 1, 2, 3]
+    for sink in sinks:
+        graph.add(sink, priority=255, kernel=0x0F00 + sink)
+        graph.dependencies[sink] = 0
+    for slot in range(slots):
+        graph.slots[slot] = sinks[slot % 4]
+    for task in tasks:
+        entry = graph.add(task, priority=20, kernel=0x0E00, instances=instances)
+        entry.first_slot = 0
+        entry.successors = [sinks[slot % 4] for slot in range(slots)]
+    return graph
+
+
 def case_secded():
     script = Script()
     errors = STATUS_RUNNING | STATUS_DBE_HALT
@@ -1053,6 +1070,52 @@ def case_secded():
     script.check_reg(REG_STATUS, errors)
     script.check_counts(parked.tasks)
     script.check_words([(KIND_I, victim), (KIND_I, 1)])
+
+    # SBE_COUNT saturates at 0xFFFF, holds there, sets no status bit, and
+    # counts again from 0 after CLEAR_ERRORS. Every completion reads a
+    # descriptor with a single-bit error and every list group a successor word
+    # with one, so the count rises by about two a cycle. The damaged words are
+    # alike, so that loading them needs only the command frame.
+    script.next_phase()
+    instances, slots = 340, 1024
+    tasks = list(range(256, 371))
+    saturation = saturation_graph(tasks, instances, slots)
+    damaged = {KIND_D: 21, KIND_S: 33, KIND_I: 6}
+    for kind, index, payload in saturation.words():
+        word = encode(kind, payload)
+        if kind == KIND_S or (kind in damaged and index in tasks):
+            script.plant(kind, index, flip(word, damaged[kind]))
+        else:
+            script.emit(OP_WRITE, memory_address(kind, index), payload)
+            script.model.store(kind, index, word)
+    script.clear_errors()
+    script.check_reg(REG_SBE_COUNT)
+    script.start()
+    script.latency(16)
+    script.hold(False)
+
+    # at most 16 tasks wait in the queue, so that none is parked at any depth
+    def run(chosen):
+        for position, task in enumerate(chosen):
+            if position >= 16:
+                script.wait_dispatched(chosen[position - 16], instances)
+            script.inject(task)
+        script.wait_quiet()
+        script.check_reg(REG_SBE_COUNT)
+        script.check_reg(REG_STATUS, errors | STATUS_UNDERFLOW | STATUS_START_REFUSED)
+
+    run(tasks[:109])
+    assert 0xFE00 <= script.model.sbe_count < 0xFFFF
+    run(tasks[109:110])
+    assert script.model.sbe_count == 0xFFFF
+    run(tasks[110:114])
+    script.clear_errors()
+    script.check_reg(REG_SBE_COUNT)
+    run(tasks[114:])
+    assert 0 < script.model.sbe_count < 0xFE00
+    script.check_counts(saturation.tasks)
+    script.check_words([(KIND_D, tasks[0]), (KIND_D, tasks[-1]), (KIND_S, 0), (KIND_S, slots // 4 - 1)]
+                       + [(KIND_C, sink) for sink in range(4)] + [(KIND_I, tasks[0]), (KIND_I, tasks[-1])])
     script.end()
     return script
 
