@@ -916,6 +916,19 @@ def secded_graph(blocked=False, single_successor=False, first_slot=16, root=40):
     return graph, root, tasks, joined
 
 
+def group_graph(first_slot):
+    """A root whose list names eight tasks, each with a dependency count of 5."""
+    graph = Graph()
+    root = 40
+    graph.add(root, priority=1, kernel=0x0ABC)
+    successors = list(range(32, 40))
+    for task in successors:
+        graph.add(task, priority=2, kernel=task)
+        graph.dependencies[task] = 5
+    graph.link(root, first_slot, successors)
+    return graph, root
+
+
 def saturation_graph(tasks, instances, slots):
     """Tasks of many instances that share one list of the given length. The list names one task
     of each bank in turn, whose dependency count is 0 and stays 0."""
@@ -992,7 +1005,8 @@ def case_secded():
         script.halted_check()
         script.flush()
         script.check_counts(graph.tasks)
-        script.check_words(graph_words(graph, (KIND_C, KIND_I)))
+        damaged = [(kind, index)] if kind in (KIND_D, KIND_S) else []
+        script.check_words(graph_words(graph, (KIND_C, KIND_I)) + damaged)
         script.clear_errors()
         script.halted_check()
 
@@ -1018,16 +1032,24 @@ def case_secded():
     spanning, root, tasks, joined = secded_graph(blocked=True, first_slot=19)
     double(spanning, KIND_S, 5, encode(KIND_S, graph_word(spanning, 5)), 30, 44)
 
+    # A list of eight from slot 10, so that its second group takes slots 14
+    # and 15 from word 3 and slots 16 and 17 from word 4, which is in the next
+    # row of memory 0. The error in word 4 drops only the second group, slots
+    # of the clean word 3 included.
+    grouped, root = group_graph(10)
+    double(grouped, KIND_S, 4, encode(KIND_S, graph_word(grouped, 4)), 9, 58)
+
     # A double error in a descriptor, found by a completion from a core that
-    # holds an instance, in each bank. The completion still takes its instance
-    # count to zero, and the successors keep their counts.
-    for bank in range(4):
+    # holds an instance, in each bank, and once by a completion that is not
+    # the task's last. The completion still takes its instance count down, and
+    # the successors keep their counts.
+    for bank, instances in ((0, 1), (1, 1), (2, 1), (3, 1), (2, 2)):
         script.next_phase()
         pair = Graph()
         holder, named = 60 + bank, 64 + bank
         successors = [68 + bank, 72 + bank]
         pair.add(holder, priority=1, instances=3, kernel=0x0060)
-        pair.add(named, priority=2, kernel=0x0064)
+        pair.add(named, priority=2, kernel=0x0064, instances=instances)
         for task in successors:
             pair.add(task, priority=3, kernel=task)
         pair.link(named, 100 + 8 * bank, successors)
@@ -1041,7 +1063,7 @@ def case_secded():
         script.check_reg(REG_UNDERFLOW)
         script.check_reg(REG_DISCARDED)
         script.check_reg(REG_LOAD)
-        script.check_words(graph_words(pair, (KIND_C, KIND_I)))
+        script.check_words(graph_words(pair, (KIND_C, KIND_I)) + [(KIND_D, named)])
         script.clear_errors()
         script.halted_check()
 
