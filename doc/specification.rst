@@ -690,7 +690,13 @@ scheduling rules and is run by name (``+test=NAME``).
        double-bit errors in each kind halting and recorded with START refused
        until CLEAR_ERRORS, a parked task's damaged I word rewritten by its
        pop, and a damaged dependency count in a list of four losing only its
-       own decrement
+       own decrement. A damaged second word drops its group, in a list's first
+       group and in a second group that wraps into the next row of memory 0.
+       A damaged descriptor stops the list of a completion that still takes
+       its instance count down, from 1 and from 2. Damaged D and S words read
+       back as planted. ``SBE_COUNT`` is read at 0xFE31, then saturates at
+       0xFFFF and holds there under further corrections with no STATUS bit
+       set, and counts from 0 again after CLEAR_ERRORS
    * - ``random``
      - A random graph of 240 tasks with random completion latencies and
        ``dsp_ready`` low a quarter of the time
@@ -711,6 +717,11 @@ scheduling rules and is run by name (``+test=NAME``).
      - March C- started under traffic, passing, then failing in every memory
        with the expected data inverted, and the graph reloaded and run to the
        end
+
+The bench may hold twelve runs, so saturation is a phase of ``secded``
+rather than a run of its own. Descriptors, instance counts and a shared list
+of 256 successor words all carry single-bit errors there, which gives about
+1.7 corrections a cycle and adds about 61,000 cycles to the run.
 
 Every run passes on the RTL. The ``workload`` run measures 1,000 completions
 and 1,000 dispatches per thousand cycles, and the ``latency`` run 14 cycles at
@@ -757,8 +768,7 @@ a port or a register, so no test can catch them.
        write-back dropped by a double-bit error. It then reads the same
        damaged word and reports the same error.
 
-Of the lines and branches that the runs do not reach, all but one are
-unreachable:
+The lines and branches that the runs do not reach are all unreachable:
 
 .. list-table::
    :header-rows: 1
@@ -773,8 +783,3 @@ unreachable:
        ``tsu_ring_station``)
      - The state is a three-bit enumeration with unused codes, which neither
        a transition nor the reset produces.
-   * - Saturation of ``SBE_COUNT`` (``tsu_registers``)
-     - Reachable but not run. C and I are written back corrected, so only a
-       completion's descriptor read and a successor group repeat a
-       correction, two a cycle at most. Saturation takes over 30,000 cycles
-       of peak traffic, which would add more than 3 s to the runs.

@@ -56,7 +56,7 @@ their own output folder, and the runs before it, for comparison.
 | Dispatches per 1,000 cycles, peak load | at least 990 | 1,000 | bench `test=workload` |
 | Completion to dispatch, uncontended | at most 14 cycles | 14 (13 for the first four slots) | bench `test=latency` |
 | Bench runs on the RTL | all pass | 12 of 12 | `make bench` |
-| Coverage, lines and branches | 90% each | 99.51% and 99.10% | `make coverage` |
+| Coverage, lines and branches | 90% each | 99.51% and 99.28%, with only unreachable defaults left | `make coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; the survivors are explained in the specification | `make mutants` |
 | clk setup, slow corner, 5% OCV, 0.26 ns | met after routing | -0.782 ns, 625 of 21,520 endpoints and -116.5 ns in all, functional and memory-test modes (before route-08's ECO: -2.629 ns on sign-off's extraction; eco-05: -0.829 ns; route-06 before its ECO: -2.221 ns; route-03, bank rows: -8.652 ns) | route-08 |
 | Hold, every corner | met | met in every mode at every corner, the least +0.005 ns at the fast corner (eco-05: -0.043 ns in the shift mode at one scan input; route-06 before its ECO: -0.253 ns at memory data inputs) | route-08 |
