@@ -111,27 +111,63 @@ $(FINAL_GDS): $(ECO_GDS) flow/route_markers.tcl flow/hooks/detail_route_antennas
 	cp $(ECO_RESULTS)/6_final.sdc $(FINAL_RESULTS)/6_final.sdc
 	$(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=final SKIP_REPORT_METRICS=1 do-6_report do-gds
 
-# hand-off views in build/views: GDS, netlist, SPEF and SDC from the final
-# stage, LEF and Liberty from the abstract step, one session per corner,
-# because with both corners loaded the fast view takes the slow corner's
-# clock-to-output; the abstract step times the final stage's SPEF, and it
-# loads the platform's layer values in the place of flow/parasitics.tcl,
-# which sets both corners and stops a session of one corner (STA-0107 in
-# route-08)
+# hand-off views in build/views: GDS, netlist, LEF, and SPEF and Liberty at
+# each corner, from the final stage; SDC of each mode
 VIEWS = build/views
-VIEWS_RC = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+VIEW_CORNERS = slow fast
+VIEW_MODES = func shift mbist
+VIEW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/yeovil_tsu
 
 views: eco
-	$(MAKE) --no-print-directory $(VIEWS)/yeovil_tsu.sdc
+	$(MAKE) --no-print-directory $(VIEWS)/yeovil_tsu.lef
 
-$(VIEWS)/yeovil_tsu.sdc: $(FINAL_GDS)
+# the flow extracts once at typical capacitance; sign-off scales every
+# capacitance of that extraction by corner (the C_UNIT of its files), as
+# flow/parasitics.tcl does for the estimates, and each corner's SPEF view
+# takes the same scale from there
+corner_scale = sed -n "s/^foreach {corner scale} {.*$(1) \([0-9.]*\).*/\1/p" flow/parasitics.tcl
+
+# each mode's constraints are written in a session of their own on the final
+# database, with both corners' SPEF read first, so that the port budgets count
+# from the registers' mean arrival on the routed layout
+#
+# each corner's Liberty view comes from the flow's abstract step, in a flow
+# variant and a session of its own (views_slow, views_fast) whose folder
+# links the final database and that corner's SPEF: with both corners loaded,
+# the fast view takes the slow corner's clock-to-output; the session loads
+# the platform's layer values, since flow/parasitics.tcl sets both corners
+# and stops a session of one (STA-0107 in route-08)
+#
+# the abstract reads the func constraints without their driving cells: the
+# driver at the clock pins moves every arc of the model (0.26 ns at the slow
+# corner in views-01), and the chip drives the pins with its own cells
+VIEWS_RC = $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+$(VIEWS)/yeovil_tsu.lef: $(FINAL_GDS) flow/views_sdc.tcl flow/parasitics.tcl $(wildcard constraints/*.sdc)
 	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  $(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=final CORNERS=$$corner LAYER_PARASITICS_FILE=$(VIEWS_RC) do-generate_abstract || exit 1; \
-	  cp $(FINAL_RESULTS)/yeovil_tsu_$$corner.lib $(VIEWS)/ || exit 1; \
+	for corner in $(VIEW_CORNERS); do \
+	  scale=$$($(call corner_scale,$$corner)); \
+	  test -n "$$scale" || { echo "views: no $$corner capacitance scale in flow/parasitics.tcl"; exit 1; }; \
+	  sed "s/^\*C_UNIT 1 PF$$/*C_UNIT $$scale PF/" $(FINAL_RESULTS)/6_final.spef > $(VIEWS)/yeovil_tsu_$$corner.spef; \
+	  test "$$(grep -c '^\*C_UNIT' $(VIEWS)/yeovil_tsu_$$corner.spef)" = 1 || exit 1; \
+	  grep -q "^\*C_UNIT $$scale PF$$" $(VIEWS)/yeovil_tsu_$$corner.spef || { echo "views: $$corner SPEF not scaled"; exit 1; }; \
 	done
-	cp $(FINAL_RESULTS)/yeovil_tsu.lef $(VIEWS)/
+	for mode in $(VIEW_MODES); do \
+	  $(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=final VIEW_DIR=$(VIEWS) VIEW_MODE=$$mode \
+	    run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode || exit 1; \
+	  test -s $(VIEWS)/yeovil_tsu_$$mode.sdc || exit 1; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	  folder=$(VIEW_RESULTS)/views_$$corner; \
+	  rm -rf $$folder && mkdir -p $$folder || exit 1; \
+	  ln -s $(abspath $(FINAL_RESULTS))/6_final.odb $$folder/6_final.odb; \
+	  ln -s $(abspath $(VIEWS))/yeovil_tsu_$$corner.spef $$folder/6_final.spef; \
+	  grep -v '^set_driving_cell ' $(VIEWS)/yeovil_tsu_func.sdc > $$folder/6_final.sdc; \
+	  ! grep -q set_driving_cell $$folder/6_final.sdc || exit 1; \
+	  $(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=views_$$corner CORNERS=$$corner \
+	    LAYER_PARASITICS_FILE=$(VIEWS_RC) do-generate_abstract || exit 1; \
+	  cp $$folder/yeovil_tsu_$$corner.lib $(VIEWS)/ || exit 1; \
+	done
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/yeovil_tsu.gds
 	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/yeovil_tsu.v
-	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/yeovil_tsu.spef
-	cp $(FINAL_RESULTS)/6_final.sdc $(VIEWS)/yeovil_tsu.sdc
+	cp $(VIEW_RESULTS)/views_slow/yeovil_tsu.lef $@
