@@ -28,7 +28,7 @@ endif
 .PHONY: all ci test cases bench bench-ci mutants coverage early docs unit-cells signoff \
 	scan-chains scan-shift xcheck scan-cases xcheck-case ci-scan picture \
 	clock-trunk clock-figures current-density grid-load-map own-cases density-case \
-	power-report
+	power-report views-readback
 
 all: place
 
@@ -133,6 +133,24 @@ density-case:
 	  NET=$$net openroad -exit -no_splash -threads 1 solve_grid.tcl | sed -n '/PSM-0040/,$$p' > ir/$$net.log || exit 1; \
 	done
 
+# the views read back as the chip reads them, one corner a session, beside
+# the flat netlist with the corner's SPEF; the tolerance is views-01's worst
+# difference (0.014 ns) rounded up
+VIEW_TOLERANCE = 0.02
+VIEW_CASE = tests/cases/views_bad
+
+views-readback:
+	status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  libraries=$$($(ORFS) print-$${corner^^}_LIB_FILES | sed -n "s/^[A-Z_]*: //p"); \
+	  python3 scripts/views_readback.py --corner $$corner --lef $(VIEWS)/yeovil_tsu.lef \
+	    --liberty $(VIEWS)/yeovil_tsu_$$corner.lib --netlist $(VIEWS)/yeovil_tsu.v --spef $(VIEWS)/yeovil_tsu_$$corner.spef \
+	    --sdc $(VIEWS)/yeovil_tsu_func.sdc --libraries "$$libraries" \
+	    --taps $(words $(call grid_setting,GRID_TAP_POSITIONS)) --tap-width $(call grid_setting,GRID_STRAP_WIDTH) \
+	    --tolerance $(VIEW_TOLERANCE) --work $(VIEWS)/readback/$$corner || status=1; \
+	done; \
+	exit $$status
+
 # each bad case must fail its check
 own-cases:
 	DEF=tests/cases/clock_trunk_bad/routed.def openroad -exit -threads 1 scripts/clock_trunk.tcl; test $$? -eq 1
@@ -155,6 +173,13 @@ own-cases:
 	  | grep '^FAIL  .*VDD.voltage.csv:3: unparsed line'
 	openroad -python -exit scripts/grid_load_map.py --power tests/cases/grid_load_map_bad/power.tsv \
 	  --def tests/cases/grid_load_map_bad/placed.def | grep '^grid load map: [1-9]'
+	mkdir -p build/views/case
+	python3 scripts/views_readback.py --lef $(VIEW_CASE)/block.lef --liberty $(VIEW_CASE)/block_slow.lib \
+	  --netlist $(VIEW_CASE)/block.v --spef $(VIEW_CASE)/block.spef --sdc $(VIEW_CASE)/constraints.sdc \
+	  --libraries $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib --corner slow \
+	  --taps 1 --tap-width 2.0 --tolerance $(VIEW_TOLERANCE) --work build/views/case > build/views/case/readback.log; \
+	  test $$? -eq 1
+	grep '^FAIL cmp_valid setup' build/views/case/readback.log
 
 # the layout picture for the README, from the final GDS
 picture:

@@ -1,0 +1,6 @@
+create_clock -name clk -period 8.6950 [get_ports {clk}]
+set_propagated_clock [get_clocks {clk}]
+set_input_delay 3.9000 -clock [get_clocks {clk}] -add_delay [get_ports {cmp_valid}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -add_delay [get_ports {rst_n}]
+set_output_delay 4.3500 -clock [get_clocks {clk}] -add_delay [get_ports {dsp_valid}]
+set_false_path -hold -from [get_ports {rst_n}]
