@@ -28,7 +28,7 @@ if {$moved != 2} {
 set text [string replace $text $arc $end [subst -nobackslashes -novariables $body]]
 
 set stream [open $here/block_slow.lib w]
-puts $stream "/* written by tests/cases/views_bad/generate.tcl: the timing model of views_case at the"
-puts $stream "   slow corner, with the setup arc of cmp_valid moved by $shift ns */"
+puts $stream "/* written by 'SHIFT=$shift sta -no_init -exit tests/cases/views_bad/generate.tcl': the timing"
+puts $stream "   model of views_case at the slow corner, with the setup arc of cmp_valid moved by $shift ns */"
 puts -nonewline $stream $text
 close $stream
