@@ -80,9 +80,9 @@ does not carry. Three findings shaped it.
   within the differences above.
 
 The LEF holds everything that the views need, so no setting or hook was changed for it. The check
-reads it through OpenROAD's database: 124 signal pins that match the Liberty views by name and
-direction, each on Metal2 or Metal3 at the block's edge; obstructions over the whole block on
-Metal1 to Metal5 and TopMetal1; and each rail's six TopMetal1 taps::
+reads it through OpenROAD's database. Its 124 signal pins match the Liberty views by name and
+direction, and each lies on Metal2 or Metal3 at the block's edge. Obstructions cover the whole
+block on Metal1 to Metal5 and TopMetal1, and each rail has six TopMetal1 taps::
 
     lef supply VDD: 3 south and 3 north TopMetal1 taps, 8 um wide, at x 772.48 1924.48 2948.48 um
     lef supply VSS: 3 south and 3 north TopMetal1 taps, 8 um wide, at x 740.48 1892.48 2916.48 um
@@ -108,6 +108,23 @@ dsp\_       7.935 / 8.582     1.621 / 0.800   4.259 / 1.846        3.425 / 1.524
 ring_in\_   48.176 / 49.331   0.399 / 0.182   \-                   \-
 ring_out\_  \-                \-              2.254 / 0.877        1.541 / 0.646
 ==========  ================  ==============  ===================  ===================
+
+Clock insertion
+---------------
+
+Route-08's sign-off report (``report.json`` of its kept output) gives the registers' mean clock
+arrival, from which the block's port budgets count::
+
+    clock_arrival_clk_func_slow_1p08V_125C_ns        2.957
+    clock_arrival_clk_func_fast_1p32V_m40C_ns        1.299
+    clock_arrival_ring_clk_func_slow_1p08V_125C_ns   1.098
+    clock_arrival_ring_clk_func_fast_1p32V_m40C_ns   0.461
+
+The Liberty views give the clock tree's insertion over every sink, the memories' clock pins
+included (rising edge, ns)::
+
+    clk       slow min 1.956 max 3.795    fast min 0.857 max 1.749
+    ring_clk  slow min 0.890 max 1.164    fast min 0.394 max 0.508
 
 Supply taps
 -----------
