@@ -5,9 +5,10 @@ YEOVIL-TSU integration
 YEOVIL-TSU is a flat hard block that sits between the completion concentrator
 on its west side and the core network on its east side. Its die is 3,508.32
 by 2,192.40 um, fixed at RTL freeze from the cell area measured after routing.
-It routes on Metal1 to Metal5 and uses Metal5 and TopMetal1 for
-its grid, so the chip may cross it only on TopMetal2. The ports, registers and
-their behaviour are given in the interface specification.
+It routes signals on Metal2 to Metal5 and its grid on Metal5 and TopMetal1, so
+the chip crosses it on TopMetal2 only. The ports, registers and their
+behaviour are given in the interface specification. Figures below name the
+run that measured them. The block is not signed off yet (see Open items).
 
 Pins
 ====
@@ -42,11 +43,80 @@ Pins
      -
      - Resets asynchronous
 
-The completion and dispatch pins lie on the west and east edges, within 200 um
-of the middle of the height. ``clk`` enters at the middle of the south edge,
-with the ring, test and reset pins to its west. The block's timing assumes
-inputs driven by a ``sg13g2_buf_4`` and outputs loaded with 10 fF, or 20 fF on
-the dispatch port. The LEF gives each pin's layer and position.
+The completion and dispatch pins lie on Metal3 on the west and east edges,
+within 200 um of the middle of the height. ``clk`` enters on Metal2 at the
+middle of the south edge, with the ring, test and reset pins to its west, also
+on Metal2. Every pin lies on the flow's tracks, which start at the block's
+origin with a pitch of 0.48 um in x and 0.42 um in y on Metal1 to Metal5. The
+chip places the block at a multiple of both pitches, so that the pins stay on
+its own tracks. Placed that way in a test top, every pin was routed from the
+top's edge without a marker (views-01).
+
+Each budget counts from the mean clock arrival at the block's registers. The
+block's timing assumes inputs driven by a ``sg13g2_buf_4`` and outputs loaded
+with 10 fF, or 20 fF on the dispatch port. The Liberty views leave these
+drivers and loads out, and the chip times the pins with its own.
+
+What the chip may route over the block
+======================================
+
+The LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole block, pins
+included. The chip may therefore cross the block on TopMetal2 alone, with
+signals or with its grid. Its TopMetal2 straps reach the block's supply only
+through TopVia2 onto the twelve taps below, and no other via may land on the
+block.
+
+The LEF carries no antenna figures, so the chip's antenna check does not see
+the block's gates on the chip's nets. To avoid a violation that only the GDS
+shows, the chip places an ``sg13g2_antennanp`` beside each of the block's input
+pins and beside each gate that the block's outputs drive, before global
+routing.
+
+Supply
+======
+
+The block has six TopMetal1 taps per rail (``VDD`` and ``VSS``), three on the
+north edge and three on the south edge. Each tap is 8 um wide and runs from
+the die edge to the core edge, 52.92 um. Each VSS tap lies 32 um west of its
+VDD tap, since both are carried out from neighbouring straps of the 64 um strap
+pitch. The chip's TopMetal2 grid lands on all twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Tap (share of the core width)
+     - VDD centre x (um)
+     - VSS centre x (um)
+     - North, 1.25 times (mA)
+     - South, 1.25 times (mA)
+   * - 0.20
+     - 772.48
+     - 740.48
+     - 20.0
+     - 23.2
+   * - 0.55
+     - 1,924.48
+     - 1,892.48
+     - 21.4
+     - 22.6
+   * - 0.85
+     - 2,948.48
+     - 2,916.48
+     - 29.0
+     - 24.8
+
+The positions are the grid settings' (``GRID_TAP_POSITIONS``, taken to the
+nearest strap) and the widths ``GRID_STRAP_WIDTH``. The currents are route-08's
+grid load map (views-01) at 1.25 times the heaviest load, 140.9 mA a rail
+(135.3 mW at 1.2 V, so 112.7 mA at the load itself). The largest, 29.0 mA at
+the north tap at 0.85, needs 3.9 um of TopMetal1 and 41 TopVia1 cuts under the
+halved current limits.
+
+The IR-drop limit of 2% is shared between the levels, since their drops add.
+The block takes 1.6% (19.2 mV at 1.2 V) from its taps, so the chip's grid may
+drop at most 0.4% (4.8 mV) to the taps at 1.25 times the block's current.
+Route-08's sign-off measured 0.72% on VDD and 0.78% on VSS inside the block.
 
 Clocks
 ======
@@ -56,6 +126,140 @@ are asynchronous and the block synchronizes everything that crosses between
 them. Both clocks must run whenever either reset is asserted. In scan shift
 (``test_mode`` 1) the block clocks every flop, including the ring station, from
 ``clk`` at 20 MHz, and ``ring_clk`` is not used.
+
+The chip balances the clocks that launch and capture the block's port signals
+against the block's insertion delay, which route-08 measured as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock and corner
+     - Registers, first to last (ns)
+     - Mean arrival (ns)
+     - Liberty min and max (ns)
+   * - ``clk``, slow
+     - 2.615 to 3.967
+     - 2.957
+     - 1.956, 3.795
+   * - ``clk``, fast
+     - 1.239 to 1.896
+     - 1.299
+     - 0.857, 1.749
+   * - ``ring_clk``, slow
+     - skew 0.253
+     - 1.098
+     - 0.890, 1.164
+   * - ``ring_clk``, fast
+     - skew 0.114
+     - 0.461
+     - 0.394, 0.508
+
+The register range is ``make clock-figures`` in route-08's record, the mean
+arrival is route-08's sign-off and the Liberty figures are the views'
+``min_clock_tree_path`` and ``max_clock_tree_path`` (views-01), which include
+the memories' clock pins. The clock tree is being reworked, so these figures
+will change, and the chip takes them again from the next views.
+
+Port timing
+===========
+
+The Liberty views model the functional mode. Each is written at one corner in
+a session of its own, from that corner's SPEF, without derating, uncertainty,
+drivers or loads, so the chip applies its own. The table gives the worst
+figure of each group with the clock ideal at the block's clock pins, in ns
+(views-01, on route-08's layout). Setup is the latest input arrival after the
+clock edge at the pin, and hold the earliest input change after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Group
+     - Input setup, slow / fast
+     - Input hold, slow / fast
+     - Clock-to-output max, slow / fast
+     - Clock-to-output min, slow / fast
+   * - ``cmp_``
+     - 9.277 / 9.195
+     - 2.208 / 1.015
+     - 3.890 / 1.692
+     - 3.788 / 1.660
+   * - ``dsp_``
+     - 7.935 / 8.582
+     - 1.621 / 0.800
+     - 4.259 / 1.846
+     - 3.425 / 1.524
+   * - ``ring_in_``
+     - 48.176 / 49.331
+     - 0.399 / 0.182
+     -
+     -
+   * - ``ring_out_``
+     -
+     -
+     - 2.254 / 0.877
+     - 1.541 / 0.646
+
+Read back against the block's netlist with the same corner's SPEF, every port
+agreed within 0.014 ns at the slow corner and 0.003 ns at the fast corner, and
+the check holds it to 0.02 ns (views-01). Every output is driven from a flop,
+so the single clock-to-output arc of each edge serves hold as well. Bits
+[31:15] of ``cmp_data`` are reserved and reach no register.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, and the block bounds the wire
+from each pin to its synchronizer and asynchronous pins to one ``clk`` period
+(8.695 ns) without clock latency. A timing model cannot carry that bound, so
+their arcs in the Liberty views are recovery checks counted with the insertion
+delay. The chip takes the bound from the SDC views. The scan pins carry no
+functional traffic, and in the shift mode they have 20 ns budgets, as do the
+functional pins, which the tester drives and samples.
+
+Hand-off views
+==============
+
+``make views`` builds the views into ``build/views`` from the final stage, and
+``make views-readback`` reads them back at both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents and how it is written
+   * - ``yeovil_tsu.gds``
+     - Full layout with the SRAM macros and cells merged, the final stage's
+       GDS
+   * - ``yeovil_tsu.lef``
+     - Abstract from the flow's abstract step: the pins, each rail's six
+       TopMetal1 taps and obstructions on Metal1 to Metal5 and TopMetal1
+   * - ``yeovil_tsu_slow.lib``, ``yeovil_tsu_fast.lib``
+     - Timing model of the functional mode at the slow corner (1.08 V, 125 C)
+       and the fast corner (1.32 V, -40 C, SRAMs at -55 C). Each is written by
+       the flow's abstract step in a flow variant and a session of its own
+       (``views_slow``, ``views_fast``), from that corner's SPEF and the
+       functional SDC view without its driving cells, because with both
+       corners loaded the fast view takes the slow clock-to-output.
+   * - ``yeovil_tsu.v``
+     - Final Verilog netlist, without the fill and antenna cells, which the
+       flow writes as physical cells only
+   * - ``yeovil_tsu_slow.spef``, ``yeovil_tsu_fast.spef``
+     - The flow's extraction of the routed block, with sign-off's capacitance
+       scale of 1.12 (slow) and 0.88 (fast) in the header
+   * - ``yeovil_tsu_func.sdc``, ``yeovil_tsu_shift.sdc``,
+       ``yeovil_tsu_mbist.sdc``
+     - Each mode's constraints from ``constraints/``, written by ``write_sdc``
+       on the final database with both SPEFs read, so that every port budget
+       names the register nearest the mean clock arrival. The ``mbist`` view
+       equals the ``func`` view, since the modes differ only in which paths
+       are active.
+
+The read-back builds a top whose ports are the block's pins and reads the LEF
+and one Liberty view into a fresh OpenROAD session around it. It checks the
+LEF's pins against the Liberty view, its obstructions and its taps against the
+grid settings, routes every pin from the top's edge and sets each port's slack
+beside the flat netlist's. It fails on a model with one setup arc moved by
+0.1 ns (``tests/cases/views_bad``, run by ``make own-cases``).
 
 Resets
 ======
@@ -68,26 +272,15 @@ and the scheduler halted. A reset of the ring alone leaves scheduling running.
 
 ``cmp_ready`` and ``dsp_valid`` fall as soon as ``rst_n`` falls. An instance
 being offered on the dispatch port at that moment is withdrawn and must not be
-taken. After ``rst_n`` the block no longer knows how many instances each core
-holds, so the cores are reset with it or drained before the next START.
+taken. ``cmp_ready`` rises again at the third rising ``clk`` edge after ``rst_n``
+rises. After ``rst_n`` the block no longer knows how many instances each core
+holds, so the cores are reset with it or drained before the next START. The
+ring station takes input from the fourth rising ``ring_clk`` edge after
+``ring_rst_n`` rises, so the host keeps ``ring_in_valid`` low until then.
 
 In test mode the reset synchronizers are bypassed, so ``rst_n`` and
 ``ring_rst_n`` are held high during scan shift and capture unless the test
 targets them.
-
-Supply
-======
-
-The block has six TopMetal1 taps per rail (``VDD`` and ``VSS``), three on the
-north edge and three on the south edge. The chip's TopMetal2 grid lands on all
-twelve through TopVia2. The east taps are at least 6 um wide, because the east
-third of the block draws about 60% of its current. The LEF gives the tap
-positions, which are set from the first IR run's load map.
-
-The block's own static drop, measured from its taps, is at most 1.6% (19.2 mV)
-at its peak current of about 125 mA a rail (estimate), which is 2% at 1.25
-times that current. The chip grid's drop to the taps adds to it, so the chip
-budget for the TopMetal2 grid at the taps is the chip's limit less the block's.
 
 Bring-up
 ========
@@ -95,9 +288,9 @@ Bring-up
 The block is one station on the chip's register ring. A frame for it carries a
 hop count equal to the number of stations ahead of it on the ring.
 
-1. Release both resets, with the cores reset or drained.
-2. Optionally run the memory BIST (BIST_START, then wait for BIST_DONE and read
-   BIST_PASS). The march erases the graph.
+1. Start both clocks, assert both resets for at least three cycles of their
+   own clocks, and release them with the cores reset or drained.
+2. Optionally run the memory BIST (below). The march erases the graph.
 3. Load the graph. Write every task's descriptor, dependency count and instance
    count, and every successor list word, through the memory commands.
 4. Write CLEAR_ERRORS and START, then read STATUS to confirm RUNNING.
@@ -107,33 +300,73 @@ From then on the block needs no attention. The host polls STATUS for a
 double-bit error halt or an underflow. To run a new graph it writes STOP, waits
 for IDLE, reloads and starts again once every core's load reads 0.
 
-Hand-off views
-==============
+Memory BIST
+===========
 
-``make views`` builds the views below from the routed database into ``build/views``. Each
-Liberty view is written in a session with its own corner alone.
+The march runs March C- on all sixteen SRAMs at once through their BIST
+ports, at speed on ``clk``, and is started and read through the ring. The
+frames below are for a block with no station ahead of it, so the hop count
+in byte 0 is 0. Bytes 1 and 2 hold the register address, and bytes 3 to 6
+the data, most significant byte first.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 8 42 50
 
-   * - View
-     - Contents
-   * - GDS
-     - Full layout with the SRAM macros and cells merged
-   * - LEF
-     - Abstract with pins, supply taps and obstructions on Metal1 to
-       TopMetal1
-   * - Liberty
-     - Timing model at the slow corner (1.08 V, 125 C) and the fast corner
-       (1.32 V, -40 C)
-   * - Netlist
-     - Final Verilog netlist
-   * - SPEF
-     - Extracted parasitics of the routed block
-   * - SDC
-     - The flow's final constraints of the ``func`` mode. The ``shift`` and
-       ``mbist`` modes are in ``constraints/``.
+   * - Step
+     - Request bytes 0 to 6
+     - Meaning
+   * - 1
+     - 0x10 0x00 0x04 0x00 0x00 0x00 0x04
+     - Write CONTROL with BIST_START. The scheduler halts, the block waits
+       for IDLE and the march begins.
+   * - 2
+     - 0x00 0x00 0x08, any data
+     - Read STATUS until BIST_DONE (bit 3) is set. The march takes at least
+       5,120 ``clk`` cycles (44.5 us), and BIST_BUSY (bit 2) is high while it
+       runs.
+   * - 3
+     - 0x00 0x00 0x08, then 0x00 0x00 0x10
+     - BIST_PASS (STATUS bit 4) is 1 when every memory passed. ``BIST_FAIL``
+       holds one fail flag for each memory, at index kind x 4 + bank.
+
+A response comes back with bit 7 of byte 0 set, and bit 6 set when the request
+was refused. BIST_START is refused while a march runs. Setting INVERT_EXPECTED in ``BIST_CONTROL`` (0x0C) first makes every
+comparator fail, so a working block then ends with ``BIST_FAIL`` at 0xFFFF and
+BIST_PASS at 0. Afterwards every word is zero and the scheduler stays halted,
+so the graph is loaded again. ``rst_n`` during the march stops it and leaves
+the memories partly written. The march passed in route-08's gate-level
+simulation of the final netlist.
+
+Scan
+====
+
+Every flop is scan-replaced, 9,640 in eight chains of 1,205 (route-08, ``make
+scan-chains``). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The ring
+station's 89 flops are the first 89 of chain 0, so that chain crosses between
+the ring station's clock tree and the ``clk`` tree once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Pin
+     - During shift and capture
+   * - ``test_mode``
+     - 1. The ring station is clocked from ``clk``, the clock gates are forced
+       open and the reset synchronizers are bypassed.
+   * - ``scan_en``
+     - 1 to shift, 0 to capture
+   * - ``clk``
+     - 20 MHz (50 ns) for shift and capture
+   * - ``ring_clk``
+     - Not used
+   * - ``rst_n``, ``ring_rst_n``
+     - Held high unless the test targets them
+
+A load takes 1,205 shift cycles, 60 us at 20 MHz. A shift simulation through
+all eight chains of the final netlist passed (route-08, ``make scan-shift``).
+The ``shift`` SDC view gives the pins' 20 ns budgets.
 
 Neighbours
 ==========
@@ -150,10 +383,51 @@ The block expects the following of the chip around it.
   while ``dsp_ready`` is low.
 - Each core queues up to three instances, since the block never gives a core
   a fourth.
-- The ring host sends one frame at a time and waits for its return. After
-  ``ring_rst_n`` rises it keeps ``ring_in_valid`` low for at least three
-  ``ring_clk`` cycles. A frame for this block that meets ``rst_n`` comes back
-  with the error flag, 64 ``ring_clk`` cycles after it ends if ``rst_n`` is
-  still held then.
+- The ring host sends one frame at a time and waits for its return. A frame
+  for this block that meets ``rst_n`` comes back with the error flag, 64
+  ``ring_clk`` cycles after it ends if ``rst_n`` is still held then.
 - ``test_mode`` and ``scan_en`` are tied or driven low in functional use.
-- Nothing is routed over the block below TopMetal2.
+
+Open items
+==========
+
+The block is not signed off. Each item below stands in the sign-off pending
+list with its figure, from route-08's sign-off of the timing ECO's layout,
+unless it names another source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - State
+   * - Setup
+     - -0.782 ns at the slow corner in the functional and memory-test modes,
+       625 of 21,520 endpoints and -116.5 ns in all, inside the ready queue.
+       Hold is met in every mode at every corner. The port timing above will
+       move with the fix.
+   * - Slew and load
+     - 13 memory data inputs over their slew limit (worst 0.764 ns against
+       0.595) and 9 outputs over their load limit (worst 369 fF against 300)
+       at the slow corner
+   * - Routing and LVS
+     - One Metal2 short between two nets, left by the timing ECO. The stage
+       that routes such nets again cleared it on its first run but left
+       ``clk`` open, and its mended version has not been run. These views
+       are of the timing ECO's layout, short included.
+   * - Memory clock lead
+     - The 0.35 ns lead of the memory clocks at the fast corner is not kept
+       (least -0.300 ns on global-route parasitics), and input hold is met by
+       repair instead.
+   * - Cell count
+     - The size check allows up to 96,000 cells, and the synthesized netlist
+       has 56,492 logic cells (logic-01).
+   * - Views
+     - The Liberty views model the functional mode only, and list ``VDD``
+       and ``VSS`` as plain input pins. The netlist view leaves out the 533
+       antenna diodes, so the chip's flat timing finds their nodes in the
+       SPEF and not in the netlist (views-01). Timed inside a chip netlist
+       with ``read_spef -path``, OpenSTA drops the wire between each of the
+       block's pins and its first cell (0.145 ns at ``cmp_ready``, views-01),
+       so a flat check times the block's netlist alone or annotates that wire
+       from the chip's own extraction.
