@@ -91,14 +91,15 @@ installs docutils from PyPI where it is missing.
 | `make test` | the CI set: the documents render, the floorplan, scan and reset checkers refuse their bad cases, the four-state reset check on the RTL, lock, design, bench and mutants through `signoff`, the flow through placement with its checks in every mode and the scan chains, and `signoff run --early` on the placed database; `.ci/run` runs the bench half and the placement half side by side, 7 to 13 minutes in a clean clone |
 | `make bench` | every testbench run on the RTL through `signoff` |
 | `make place` | synthesis, floorplan, power grid, placement with scan stitching and setup repair, in `build/flow` |
-| `make cts`, `make route`, `make finish`, `make eco`, `make views` | clock tree with memory clock chains, far-sink buffers, timing repair and shift-mode hold repair, routing, GDS, the timing ECO on sign-off's extraction of the routed database (flow variant `eco`), the nets of the router's leftover markers routed again (flow variant `final`, which sign-off and the own checks read), and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make cts`, `make route`, `make finish`, `make eco`, `make views` | clock tree with memory clock chains, far-sink buffers, timing repair and shift-mode hold repair, routing, GDS, the timing ECO on sign-off's extraction of the routed database (flow variant `eco`), the nets of the router's leftover markers routed again (flow variant `final`, which sign-off and the own checks read), and the hand-off views in `build/views` (GDS, LEF, netlist, Liberty and SPEF at each corner, SDC of each mode) |
 | `make signoff` | the hand-off views, then every sign-off check (outside CI); after a change that moves the main figures, `signoff run signoff/yeovil_tsu.toml --record` writes them to `runs/signoff.csv`, which is committed as the tool writes it |
 | `make scan-chains`, `make scan-shift` | chain structure and balance, and a shift simulation through all eight chains, on the final netlist |
 | `make xcheck` | four-state simulation (Icarus) showing no control output unknown after reset |
 | `make clock-trunk`, `make clock-figures` | the clk trunk's width from the pin to the first branch, and utilization, skew and insertion delay per corner, on the final database |
 | `make current-density`, `make grid-load-map` | supply current density at 1.25 times against half the LEF limits, and tap sizes from the power run's load map, both from a sign-off run's output (`SIGNOFF_OUT`) |
 | `make power-report` | the electromigration and IR report at 1.25 times: each rail's drop with its map, current density with the worst segments and vias, and each tap's current, from a sign-off run's output (`SIGNOFF_OUT`, `FINAL_ODB`) into `build/power` (`POWER_OUT`) |
-| `make own-cases` | every own layout check on its committed failing case |
+| `make views-readback` | the LEF and each corner's Liberty read into a fresh OpenROAD session around a top of the block's ports, the LEF's pins, taps and obstructions checked, every pin routed from the top's edge, and each port's timing set beside the flat netlist's with that corner's SPEF (views-01: within 0.014 ns, against 0.02) |
+| `make own-cases` | every own layout check, and the views read-back, on its committed failing case |
 | `make picture` | the layout picture from the final GDS |
 | `make cases` | regenerates the test inputs in `tests/cases/` from the reference model |
 | `make unit-cells` | cell and flop count of each unit |
@@ -109,6 +110,6 @@ installs docutils from PyPI where it is missing.
 
 - `doc/specification.rst`: units, pipeline, memories, clocks, modes, floorplan, power grid and test.
 - `doc/interface.rst`: ports, ring frames, registers, word formats and every rule a test needs.
-- `doc/integration.rst`: integration notes.
+- `doc/integration.rst`: integration notes: pins, supply taps, clock insertion, port timing, views, BIST, scan and open items.
 - `doc/design_review.rst`: review findings and the tests or runs that cover them.
 - `runs/`: the run table and records.
