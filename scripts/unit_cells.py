@@ -8,13 +8,15 @@ import tempfile
 from pathlib import Path
 
 UNITS = {
-    "tsu_intake": "u_intake",
-    "tsu_bank (4)": "g_bank",
-    "tsu_xbar": "u_xbar",
-    "tsu_ready_queue": "u_ready_queue",
-    "tsu_dispatch": "u_dispatch",
-    "tsu_ring": "u_ring",
-    "tsu_mbist": "u_mbist",
+    "tsu_intake": "yeovil_tsu.u_intake",
+    "tsu_bank (4)": "yeovil_tsu.g_bank",
+    "tsu_xbar": "yeovil_tsu.u_xbar",
+    "tsu_ready_queue": "yeovil_tsu.u_ready_queue",
+    "tsu_ready_parked": "yeovil_tsu.u_ready_queue.u_parked",
+    "tsu_dispatch": "yeovil_tsu.u_dispatch",
+    "tsu_ring": "yeovil_tsu.u_ring",
+    "tsu_mbist": "yeovil_tsu.u_mbist",
+    "top level": "yeovil_tsu",
 }
 
 
@@ -42,31 +44,40 @@ def synthesize(root, work):
 def local_counts(stat):
     counts = {}
     for name, body in re.findall(r"=== (\S+) ===(.*?)(?==== |\Z)", stat, re.S):
-        total = re.search(r"^\s+(\d+)\s+\S+\s+cells$", body, re.M)
-        if not total:
-            continue
-        submodules = sum(int(n) for n in re.findall(r"^\s+(\d+)\s+\S+\s+tsu_\S+$", body, re.M))
-        flops = sum(int(n) for n in re.findall(r"^\s+(\d+)\s+\S+\s+sg13g2_s?dfr\S*$", body, re.M))
-        path = name.split("$")[1] if "$" in name else "yeovil_tsu"
-        counts[path] = (int(total.group(1)) - submodules, flops)
+        # kit cells alone, so that macros and submodule instances are not counted
+        kit_cells = re.findall(r"^\s+(\d+)\s+\S+\s+(sg13g2_\S+)$", body, re.M)
+        cells = sum(int(number) for number, _ in kit_cells)
+        flops = sum(int(number) for number, cell in kit_cells if re.match(r"sg13g2_s?dfr", cell))
+        path = name.split("$")[1] if "$" in name else name
+        counts[path] = (cells, flops)
     return counts
+
+
+def unit_of(path):
+    inside = [unit for unit, prefix in UNITS.items() if path == prefix or path.startswith((prefix + ".", prefix + "["))]
+    return max(inside, key=lambda unit: len(UNITS[unit]), default=None)
 
 
 def main():
     root = Path(__file__).resolve().parent.parent
     with tempfile.TemporaryDirectory() as work:
         counts = local_counts(synthesize(root, work))
-    if not counts:
-        sys.exit("unit_cells: no module statistics in the yosys report")
+    if not sum(cells for cells, _ in counts.values()):
+        sys.exit("unit_cells: no kit cells in the yosys report")
+    outside = [path for path in counts if unit_of(path) is None]
+    if outside:
+        sys.exit(f"unit_cells: modules outside yeovil_tsu in the yosys report: {', '.join(outside)}")
+
+    totals = {unit: [0, 0] for unit in UNITS}
+    for path, (cells, flops) in counts.items():
+        totals[unit_of(path)][0] += cells
+        totals[unit_of(path)][1] += flops
+
     print(f"{'unit':<18}{'cells':>8}{'flops':>8}")
-    total_cells = total_flops = 0
-    for unit, instance in UNITS.items():
-        prefix = f"yeovil_tsu.{instance}"
-        cells = sum(value[0] for path, value in counts.items() if path.startswith(prefix))
-        flops = sum(value[1] for path, value in counts.items() if path.startswith(prefix))
-        total_cells += cells
-        total_flops += flops
+    for unit, (cells, flops) in totals.items():
         print(f"{unit:<18}{cells:>8}{flops:>8}")
+    total_cells = sum(cells for cells, _ in totals.values())
+    total_flops = sum(flops for _, flops in totals.values())
     print(f"{'total':<18}{total_cells:>8}{total_flops:>8}")
 
 
