@@ -193,7 +193,16 @@ route-02, route-03, route-05, eco-01, eco-04, eco-05 and route-08.
        -0.253 ns at slow at bank 3's dependency memory after routing;
        ``eco-04`` and ``eco-05`` meet hold there at every corner.
        ``route-08``: least lead -0.300 ns fast at global route; its
-       sign-off meets hold in every mode at every corner
+       sign-off meets hold in every mode at every corner, also on the
+       final variant after the marker stage. Choice: the lead is not a
+       target. B2's failing case, macro input hold at the fast corner, is
+       covered by sign-off's hold check in every mode at both corners on
+       the routed design, and the hold repair pays for it: route-08 took
+       863 hold buffers after the tree and 139 in the timing ECO, where a
+       fixed lead had cost the macro inputs up to 1.9 ns of setup
+       (``cts-03``). ``cts-06``: each port has its own chain, the write
+       ports keep the lead their chains reach (least 0.106 ns fast), and
+       357 hold buffers after the tree
    * - B3
      - serious
      - Word-aligned lists hold 1,024 tasks of five successors, 5,120 slots.

@@ -314,3 +314,48 @@ non-default rule, open in three pieces, so these timing figures do not stand. Th
 non-default rule anew from its guides for that reason (route-05's trial, recorded in
 ``flow/eco.tcl``), and the stage did not; commit fde9f53 makes it do so. That version has not been
 run.
+
+The marker stage of commit fde9f53, which also takes out and routes again the wires of every net
+with a non-default rule (the clk trunk and the memory clock delay nets), then ran inside
+``make signoff`` in a clean clone of commit 241fa3c over route-08's build folder, on 6 threads.
+Its check found the same 2 markers, its detailed routing reached zero markers in 22 minutes, and
+its second check found none; the stage, the final report and the GDS took 1 h 40 min, the views
+2 minutes::
+
+    [INFO FLW-0990] route markers: check 1, 2 markers naming 2 nets: _038388_ _038496_
+    [INFO DRT-0199]   Number of violations = 187.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0990] route markers: check 2, 0 markers naming 0 nets:
+
+Sign-off of that final variant, ``signoff run signoff/yeovil_tsu.toml -j 6`` from the same
+``make signoff``, 66 minutes beside other runs::
+
+    PASS  parasitics   3 of 3 items passed, 1079 s
+    OPEN  electrical   16 of 28 items passed, 1081 s
+    OPEN  slack        61 of 63 items passed, 1094 s
+            fail setup/func/slow_1p08V_125C: -0.75718 ns (at least 0), u_ready_queue.order[23]$_DFF_P_/Q to u_ready_queue.g_entry[1].final_q$_DFF_P_/D; 622 of 21520 endpoints miss, by 116.1 ns in all
+    FAIL  routing      6 of 7 items passed, 1605 s
+            fail pending/*: nothing fails under the pending row yeovil_tsu:routing: remove the row
+    FAIL  lvs          12 of 13 items passed, 2796 s
+            fail pending/*: nothing fails under the pending row yeovil_tsu:lvs: remove the row
+    PASS  drc          3 of 3 items passed, 2862 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL yeovil_tsu (not signed off): 26 passed; failed: routing, lvs; open: slack, electrical
+
+The short is gone, net clk is whole in LVS and in the extraction, and hold is met in every mode at
+every corner. Routing and LVS fail only on their stale pending rows, which are removed, so that the
+same layout stands SIGNOFF OPEN on slack and electrical. The slew and load misses are those of the
+ECO variant. No run with ``--record`` was made on the final variant, so ``runs/signoff.csv`` still
+holds the ECO variant's figures, which this run's record check compared within its tolerances.
+
+==========================  ================  ================
+Sign-off, route-08          ECO variant       final variant
+==========================  ================  ================
+Setup, slow corner (ns)     -0.782            -0.757
+Failing endpoints           625               622
+Hold                        met               met
+Routing markers, shorts     2                 0
+LVS                         one short         clean
+clk parasitics              complete          complete
+==========================  ================  ================
