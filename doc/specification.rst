@@ -524,28 +524,50 @@ Clock tree
 
 ``clk`` enters at the middle of the south edge. Its trunk runs north to the
 root of the tree, with a non-default rule of double width and double spacing
-from the pin to the first branch point. Below the root a tree serves the
-registers, and a separate set of branches serves the 48 SRAM clock pins (the
-BIST clock pins share the functional net). Clusters hold at most eight sinks,
-within the library's fanout limit.
+from the pin to the first branch point. Below the root the tree builder makes
+two trees and balances them at the root with delay buffers: one over the 320
+clock gates of the ready queue, each of which drives a branch of its own to
+its registers, and one over the ungated registers. Clusters hold at most eight
+sinks, within the library's fanout limit, and lie within 60 um. The upper
+levels are buffered every 300 um with ``sg13g2_buf_16``, which halves the
+insertion delay per millimetre of 100 um spacing, and level balancing keeps
+the gated branches level with the ungated ones. On route-08's placement this
+gave a mean insertion delay of 2.36 ns at the slow corner against 3.18 ns, and
+the gated registers came 0.06 ns before the rest on average (cts-05).
 
-Each macro clock pin is fed by its own short chain of buffers from a tree net,
-and its arrival is set from the macro's setup slack. Most macro inputs come
-through deep logic from registers far from the macro (the C read enable from the
-crossbar's lane routing, the S enable from the list-job queues), so a fixed lead
-ahead of the neighbouring flops costs those inputs the whole lead. The chains are
-first built for a lead of 0.5 ns at the fast corner, and each macro clock is then
-moved by half the difference between its input and its output setup slack,
-in up to three rounds (run cts-04). Input hold at the fast corner (up to
-0.41 ns) is then met by hold repair on the macro inputs that lose their margin,
-in place of the lead of 0.35 ns that the design review asked for.
+Each clock gate is placed by the placer with its enable logic, so its branch
+spans its registers, up to about 600 um for a parked-priority head. The gate's
+own clock pin arrives one branch delay before its registers, which is what its
+enable check is timed against.
 
-The tree builder gives the branches behind the ready queue's clock gates less
-insertion delay than the rest (about 0.8 ns at the slow corner in the queue's
-payload registers), which shortens every path into the gated registers and the
-gates' own enable checks. After the tree, a chain of buffers ahead of each
-early gate's clock pin brings its registers to the mean arrival of all
-registers (``flow/cts_repair.tcl``).
+Leaves and far sinks are then balanced by ``flow/hooks/clock_balance.tcl``
+against the median register arrival at the slow corner. A leaf buffer whose
+registers come more than 0.25 ns after the median is fed by a chain of buffers
+from an earlier tree net, and one whose registers come more than 0.1 ns before
+it gets delay buffers beside it. The late leaves are the write-data and
+capture registers in the channels between the east column's memories, which
+the tree reaches through long branches around the macros. A register more than
+450 um of wire from its driver gets a chain of its own, aimed at the median,
+or, behind a clock gate, buffers along its wire. Every chain loads the tree
+above its tap and moves the median later, so the median is taken again in each
+of three rounds, and chains are built only for the leaves still past the
+threshold. The aim is a register arrival spread of at most 0.40 ns at the slow
+corner on the routed wires, gated registers included.
+
+The memory clocks are skewed on purpose. Each port of each memory has its own
+short chain of buffers from a tree net, with its arrival set from the
+registers beside that port. A write-only port (port A of the I and C memories)
+keeps a lead of at least 0.35 ns at the fast corner over the registers that
+drive it, aimed at 0.5 ns, so that its inputs meet the macros' hold of up to
+0.41 ns with no hold buffers (design review B2). A port that reads is first
+led in the same way and then moved by half the difference between its input
+and its output setup slack, in up to three rounds, because most read
+addresses and enables come through deep logic from registers far from the
+macro and a fixed lead costs them its whole length. The hold of such a port's
+inputs is met by hold repair and checked by sign-off at both corners in every
+mode. The two ports of one memory have no timing rule between their clocks in
+the macros' datasheet, and the design never reads a word in the cycle that
+port A writes it (Counters and forwarding).
 
 ``ring_clk`` enters at the south edge and serves only the ring station, behind ``tsu_clock_mux``. In test mode the multiplexer passes
 ``clk`` to the ring tree. Its ``clk`` input is taken off the net while the tree

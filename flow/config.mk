@@ -78,10 +78,12 @@ export POST_DETAIL_PLACE_TCL = flow/hooks/placed_repair.tcl
 
 # clock tree
 # the library's fanout limit of 8 binds the tree too, so clusters hold at
-# most 8 sinks and the upper levels are buffered every 100 um
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# most 8 sinks; the upper levels are buffered every 300 um, which took the
+# mean insertion delay from 3.18 to 2.36 ns at the slow corner against 100 um
+# (cts-05), and level balancing keeps the branches behind the ready queue's
+# clock gates level with the rest; the arguments replace the flow's own
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 300 -balance_levels
 export PRE_CTS_TCL = flow/hooks/clock_prepare.tcl
 export POST_CTS_TCL = flow/hooks/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -25,7 +25,7 @@ cts:
 	$(ORFS) WORK_HOME=$(FLOW_WORK) 4_1_cts
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/4_cts.odb
 
-$(FLOW_RESULTS)/4_2_cts_repair.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/cts_repair.tcl flow/hooks/clock_far_sinks.tcl flow/hooks/clock_port_sinks.tcl flow/parasitics.tcl
+$(FLOW_RESULTS)/4_2_cts_repair.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/cts_repair.tcl flow/parasitics.tcl
 	$(ORFS) WORK_HOME=$(FLOW_WORK) run RUN_SCRIPT=flow/cts_repair.tcl RUN_LOG_NAME_STEM=4_2_cts_repair
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_2_cts_repair.odb flow/shift_hold.tcl constraints/shift.sdc

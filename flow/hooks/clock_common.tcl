@@ -30,14 +30,16 @@ proc clock_arrival {pin corner} {
   return [expr {[dict get $times clk $corner] * 1e9}]
 }
 
-# registers that exchange data with a memory directly or through repeaters
-proc memory_neighbours {memory} {
+# registers that exchange data with one port of a memory (A or B, or * for
+# both) directly or through repeaters
+proc memory_neighbours {memory port} {
   set found [dict create]
   set seen [dict create]
   set nets {}
   foreach pin [$memory getITerms] {
     set net [$pin getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![string match *CLK [[$pin getMTerm] getName]]} {
+    set name [[$pin getMTerm] getName]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![string match *CLK $name] && [string match ${port}_* $name]} {
       lappend nets $net
     }
   }
@@ -64,15 +66,41 @@ proc memory_neighbours {memory} {
     }
     set nets $next
   }
+  # a port fed only through logic, such as the I memories' write port, is
+  # placed against the registers of the whole memory
+  if {![dict size $found] && $port ne "*"} {
+    return [memory_neighbours $memory *]
+  }
   return [dict values $found]
 }
 
-proc memory_clock_iterms {memory} {
+proc memory_clock_iterms {memory port} {
   set pins {}
   foreach pin [$memory getITerms] {
-    if {[regexp {^[AB]_(BIST_)?CLK$} [[$pin getMTerm] getName]]} {
+    if {[regexp "^${port}_(BIST_)?CLK\$" [[$pin getMTerm] getName]]} {
       lappend pins $pin
     }
   }
   return $pins
+}
+
+# the ports of a memory, each with the clock pins that name it
+proc memory_ports {memory} {
+  set ports {}
+  foreach port {A B} {
+    if {[llength [memory_clock_iterms $memory $port]]} {
+      lappend ports $port
+    }
+  }
+  return $ports
+}
+
+# a port that drives no net only takes writes
+proc memory_port_reads {memory port} {
+  foreach pin [$memory getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [string match ${port}_* [[$pin getMTerm] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }

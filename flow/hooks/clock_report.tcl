@@ -32,36 +32,44 @@ foreach corner {slow fast} {
     $corner [llength $times] $low $high $mean [expr {$high - $low}]]
 }
 
-# memory clock lead over the registers that exchange data with each memory
+# memory clock lead over the registers that exchange data with each port
 set worst_lead {slow 1e9 fast 1e9}
+set worst_write_lead {slow 1e9 fast 1e9}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set line [$inst getName]
-  foreach corner {slow fast} {
-    set latest -1e9
-    foreach pin [memory_clock_iterms $inst] {
-      set arrival [clock_arrival $pin $corner]
-      if {$arrival ne ""} {
-        set latest [expr {max($latest, $arrival)}]
+  foreach port [memory_ports $inst] {
+    set reads [memory_port_reads $inst $port]
+    set line "[$inst getName] port $port ([expr {$reads ? "read" : "write"}])"
+    foreach corner {slow fast} {
+      set latest -1e9
+      foreach pin [memory_clock_iterms $inst $port] {
+        set arrival [clock_arrival $pin $corner]
+        if {$arrival ne ""} {
+          set latest [expr {max($latest, $arrival)}]
+        }
       }
-    }
-    set times {}
-    foreach register [memory_neighbours $inst] {
-      set arrival [clock_arrival [$register findITerm CLK] $corner]
-      if {$arrival ne ""} {
-        lappend times $arrival
+      set times {}
+      foreach register [memory_neighbours $inst $port] {
+        set arrival [clock_arrival [$register findITerm CLK] $corner]
+        if {$arrival ne ""} {
+          lappend times $arrival
+        }
       }
+      set lead [expr {[tcl::mathfunc::min {*}$times] - $latest}]
+      dict set worst_lead $corner [expr {min([dict get $worst_lead $corner], $lead)}]
+      if {!$reads} {
+        dict set worst_write_lead $corner [expr {min([dict get $worst_write_lead $corner], $lead)}]
+      }
+      append line [format " %s: memory %.3f ns, registers %.3f to %.3f ns, lead %.3f ns;" $corner $latest \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $lead]
     }
-    set lead [expr {[tcl::mathfunc::min {*}$times] - $latest}]
-    dict set worst_lead $corner [expr {min([dict get $worst_lead $corner], $lead)}]
-    append line [format " %s: memory %.3f ns, registers %.3f to %.3f ns, lead %.3f ns;" $corner $latest \
-      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $lead]
+    puts "memory clock $line [llength $times] registers"
   }
-  puts "memory clock $line [llength $times] registers"
 }
-puts [format "memory clock lead, least: slow %.3f ns, fast %.3f ns" [dict get $worst_lead slow] [dict get $worst_lead fast]]
+puts [format "memory clock lead, least: slow %.3f ns, fast %.3f ns; write ports: slow %.3f ns, fast %.3f ns" \
+  [dict get $worst_lead slow] [dict get $worst_lead fast] [dict get $worst_write_lead slow] [dict get $worst_write_lead fast]]
 
 # trunk width, from the rule and from the routed wires where there are any;
 # the tree builder's own rules on its root nets are only counted
