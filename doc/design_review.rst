@@ -6,6 +6,10 @@ The YEOVIL-TSU plan was checked against the requirements alone, before design
 work, by working concrete cases through it and recomputing its budgets. Every
 row below is a fault shown with a failing case, and every fix is part of the
 specification. A second check of the changed architecture added rows S1 to S4.
+Rows K1 to K5 come from a reading of the column floorplan and its clock tree,
+and rows C1 to C6 from a check of the changed floorplan, clock tree and grid
+against the requirements alone. A row marked wrong names the run that
+disproves it.
 The last column names the testbench run (``+test=NAME``) or flow run that covers
 the row.
 
@@ -258,3 +262,108 @@ route-02, route-03, route-05, eco-01, eco-04, eco-05 and route-08.
      - The shift mode leaves ``scan_en`` free and times shift and capture at
        50 ns
      - ``cts-01``: shift-mode hold repair with ``scan_en`` free
+   * - K1
+     - serious
+     - The worst path of route-08 launches at ``order[23]`` (clock at
+       3.181 ns) and captures behind one of the queue's 320 clock gates
+       (clock at 2.559 ns). The delay chains of ``flow/cts_repair.tcl`` aim
+       each gate's registers at the mean of all registers on placement
+       estimates and count 0.12 ns a stage.
+     - The delay chains are removed and the tree builder balances through
+       the gates (``-balance_levels``). The gated registers then came
+       0.09 ns before the rest on average with route-08's settings and
+       0.06 ns before with the new ones, by estimate, not the 0.8 ns the
+       chains were written for
+     - ``cts-05``, ``cts-06`` (by estimate); the routed check is open
+   * - K2
+     - serious
+     - Tree buffers every 100 um give about 1.2 ns of insertion per mm at
+       the slow corner, and most of route-08's 2.6 to 4.0 ns of insertion is
+       not shared by launch and capture, so 5% OCV costs the worst path
+       about 0.25 ns.
+     - Buffers every 300 um on the upper levels, clusters of eight
+     - ``cts-05``: mean insertion 3.18 to 2.36 ns at the slow corner on
+       route-08's placement; ``cts-06``: 2.37 ns after the whole tree step
+   * - K3
+     - serious
+     - One clock chain feeds both ports of each C memory and is moved by its
+       worst input slack, the port-B read address, so the port-A write
+       clock is moved late too (least lead -0.818 ns slow, -0.300 ns fast in
+       route-08) and the write inputs need about 1.45 ns of hold buffers.
+     - Each port has its own chain. A read port is moved by its own slack,
+       within 1.5 ns at the slow corner of the other port's clock (review
+       C6), and port A of the I and C memories, which drives no net, keeps
+       the lead that its chain reaches
+     - ``cts-06``: C memories' port B 0.76 to 1.19 ns after port A at the
+       slow corner; the write-port leads reach -0.15 to +0.59 ns at the
+       fast corner, so hold repair still pads some write inputs (open)
+   * - K4
+     - minor
+     - One configuration write bus feeds the four D and four S memories,
+       about 8 mm of wire per bit, and the worst slew pin, bank 3's
+       S memory ``A_DIN[39]``, is 511 um down its channel. The ECO repairs
+       slew before it adds hold buffers.
+     - Not fixed here. The bus and the ECO's order are left as they are
+     - open: ``route-08`` has 13 slew misses at memory data inputs
+   * - K5
+     - serious
+     - Far-sink chains get one buffer every 250 um with no arrival target
+       (``u_xbar.capture[246]`` got four, about 0.64 ns), and the register
+       spread went from 0.606 ns (cts-03) to 1.744 ns (route-06) and
+       1.352 ns (route-08).
+     - Each register over 450 um of wire from its driver is fed by a chain
+       from a tap aimed at the median arrival, or, behind a clock gate,
+       buffered on its gate's branch. The port-sink step, which moved port
+       registers off the old chains, is removed
+     - ``cts-05``: 21 far sinks, worst register clock slew 0.271 ns at the
+       slow corner by estimate; ``cts-06``
+   * - C1
+     - serious
+     - A write port's lead of 0.35 ns at the fast corner is about 0.67 ns at
+       the slow corner, against the macros' input hold of 0.98 to 1.11 ns
+       there. With the flop's clock-to-output and 5% OCV the slow corner
+       binds at about -0.05 ns, so the lead alone does not meet hold.
+     - Macro input hold is met by hold repair at both corners and checked
+       by sign-off in every mode at both corners. The memory chains are
+       built after the leaf balance, so the lead is set on the balanced
+       tree
+     - ``route-08``: hold met in every mode at both corners after the
+       timing ECO
+   * - C2
+     - serious
+     - The 24 ``*_BIST_CLK`` pins have no clock source in the plan, and no
+       BIST mode is timed.
+     - Wrong: the BIST clock pins share their port's functional net and
+       chain, and the ``mbist`` mode is signed off at both corners
+     - ``route-08``: ``mbist`` setup and hold in sign-off
+   * - C3
+     - serious
+     - East-west spreading along the 22 um Metal5 band from point taps
+       1,113 um apart drops about 28.6 mV at 1.25 times the peak current,
+       over the 24 mV budget.
+     - Wrong: the grid's Metal5 straps every 20 um and the TopMetal1
+       straps carry the current in parallel with the band, and the
+       measured drop is well inside the budget
+     - ``power-01``: 10.83 mV on VDD and 11.66 mV on VSS at 1.25 times
+   * - C4
+     - minor
+     - The two east taps at 60% of 125 mA at 1.25 times carry 46.9 mA each,
+       over the 44 mA they are sized for.
+     - Wrong for this design: the measured tap currents are far lower
+     - ``power-01``: largest tap 28.5 mA at 1.25 times
+   * - C5
+     - minor
+     - Port pins within 200 um of mid-height on the west and east edges
+       land on macro edges that block Metal1 to Metal4.
+     - Already handled: the pins are placed where routing reaches them
+       (``flow/hooks/pins.tcl``), and every pin is routed
+     - ``route-08``; ``views-01``: every pin routed from a test top's edge
+   * - C6
+     - minor
+     - A read on port B at cycle n and a write on port A to the same word at
+       cycle n+1 overlap in the macro when port B's clock comes more than
+       the cycle less the access time (about 1.74 ns at the slow corner)
+       after port A's, and the slack-driven move of port B has no cap.
+     - Port B is held within 1.5 ns of port A at the slow corner when its
+       clock is moved
+     - ``cts-06``: at most 1.19 ns

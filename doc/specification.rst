@@ -556,18 +556,25 @@ corner on the routed wires, gated registers included.
 
 The memory clocks are skewed on purpose. Each port of each memory has its own
 short chain of buffers from a tree net, with its arrival set from the
-registers beside that port. A write-only port (port A of the I and C memories)
-keeps a lead of at least 0.35 ns at the fast corner over the registers that
-drive it, aimed at 0.5 ns, so that its inputs meet the macros' hold of up to
-0.41 ns with no hold buffers (design review B2). A port that reads is first
-led in the same way and then moved by half the difference between its input
-and its output setup slack, in up to three rounds, because most read
-addresses and enables come through deep logic from registers far from the
-macro and a fixed lead costs them its whole length. The hold of such a port's
-inputs is met by hold repair and checked by sign-off at both corners in every
-mode. The two ports of one memory have no timing rule between their clocks in
-the macros' datasheet, and the design never reads a word in the cycle that
-port A writes it (Counters and forwarding).
+registers beside that port. Every chain is first aimed at a lead of 0.5 ns at
+the fast corner over those registers, and a port whose outputs drive nothing
+(port A of the I and C memories, which only writes) keeps the lead that its
+chain reaches, so that its inputs need few hold buffers (design review B2),
+and gives up only as much of it as its inputs miss setup by, never coming
+after its registers.
+The faster tree leaves the registers only about 1.2 ns after the clock pin at
+the fast corner, and from the earliest tap a chain reaches the far memories
+with 0.2 to 0.6 ns of lead, so hold repair pads the rest (cts-06). A port that
+reads is then moved by half the difference between its input and its output
+setup slack, in up to three rounds, because most read addresses and enables
+come through deep logic from registers far from the macro and a fixed lead
+costs them its whole length. A read port stays within 1.5 ns of the other
+port's clock at the slow corner, since a read that starts more than the cycle
+less the access time (about 1.74 ns) after the other port's clock overlaps
+that port's next access, and the macros' datasheet gives no rule for two
+accesses to one word. The design never reads a word in the cycle that port A
+writes it (Counters and forwarding). The hold of every memory input is met by
+hold repair and checked by sign-off at both corners in every mode.
 
 ``ring_clk`` enters at the south edge and serves only the ring station, behind ``tsu_clock_mux``. In test mode the multiplexer passes
 ``clk`` to the ring tree. Its ``clk`` input is taken off the net while the tree

@@ -134,6 +134,7 @@ proc build_clock_chain {pins label target name} {
       }
     }
   }
+  set ::chain_earliest [expr {$best eq ""}]
   if {$best eq ""} {
     utl::warn FLW 932 "no tree net meets [format %.3f $target] ns for $label, the earliest is taken"
     set best $earliest

@@ -95,10 +95,12 @@ proc memory_ports {memory} {
   return $ports
 }
 
-# a port that drives no net only takes writes
+# a port whose outputs drive nothing only takes writes
 proc memory_port_reads {memory port} {
   foreach pin [$memory getITerms] {
-    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [string match ${port}_* [[$pin getMTerm] getName]]} {
+    set net [$pin getNet]
+    if {[$pin isOutputSignal] && $net ne "NULL" && [string match ${port}_* [[$pin getMTerm] getName]] &&
+        ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
       return 1
     }
   }

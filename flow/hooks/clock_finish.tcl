@@ -77,12 +77,14 @@ proc remove_port_chain {memory port chain} {
 
 set chains [dict create]
 set targets [dict create]
+set earliest [dict create]
 set index 0
 foreach item $ports {
   lassign $item memory port
   set target [expr {[register_floor $memory $port fast] - $lead_goal - $lead_margin}]
   dict set targets $item $target
   dict set chains $item [build_port_chain $memory $port $target $index]
+  dict set earliest $item $::chain_earliest
   incr index
 }
 global_connect
@@ -91,13 +93,15 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 
 # a port whose lead falls more than 0.1 ns short of the aim gets a new
-# chain, aimed earlier by what it missed
+# chain, aimed earlier by what it missed, unless its chain already starts
+# at the earliest tap within reach; the tree of cts-06 reaches the far
+# memories too late for the full lead, and hold repair takes the rest
 for {set round 1} {$round <= 3} {incr round} {
   set rebuilt 0
   foreach item $ports {
     lassign $item memory port
     set lead [expr {[register_floor $memory $port fast] - [port_clock_arrival $memory $port fast]}]
-    if {$lead >= $lead_goal + $lead_margin - 0.1} {
+    if {$lead >= $lead_goal + $lead_margin - 0.1 || [dict get $earliest $item]} {
       continue
     }
     remove_port_chain $memory $port [dict get $chains $item]
@@ -105,6 +109,7 @@ for {set round 1} {$round <= 3} {incr round} {
     dict set targets $item $target
     utl::info FLW 934 "[$memory getName] port $port: lead [format %.3f $lead] ns, chain rebuilt"
     dict set chains $item [build_port_chain $memory $port $target r${round}_$index]
+    dict set earliest $item $::chain_earliest
     incr index
     incr rebuilt
   }
@@ -117,12 +122,12 @@ for {set round 1} {$round <= 3} {incr round} {
   sta::worst_slack_cmd max
 }
 
-# read ports balanced by slack
+# ports balanced by slack
 # most memory inputs come through deep logic from registers far from the
 # memory, so the lead cost them up to 1.9 ns of setup that the read paths did
 # not need; each read port's clock moves by half the difference between its
 # input and output setup slack, and hold repair buffers the inputs that lose
-# margin; a write-only port keeps its lead
+# margin
 proc port_setup_slacks {memory port} {
   set slacks [dict create input 1e9 output 1e9]
   foreach pin [get_pins -of_objects [get_cells [$memory getName]]] {
@@ -139,14 +144,20 @@ proc port_setup_slacks {memory port} {
   return [list [dict get $slacks input] [dict get $slacks output]]
 }
 
+set read_port_skew 1.5
 for {set round 1} {$round <= 3} {incr round} {
   set rebuilt 0
   foreach item $ports {
     lassign $item memory port
-    if {![memory_port_reads $memory $port]} {
-      continue
-    }
     lassign [port_setup_slacks $memory $port] input_slack output_slack
+    if {![memory_port_reads $memory $port]} {
+      # a write port gives up lead only where its inputs miss setup, and
+      # never comes after its registers; the I memories' write data comes
+      # through the decrement logic, and a lead of 1.03 ns at the slow corner
+      # left their inputs 0.66 ns short after the tree's repair (cts-06)
+      set lead [expr {[register_floor $memory $port slow] - [port_clock_arrival $memory $port slow]}]
+      set output_slack [expr {$input_slack + 2 * max(0.0, min(-$input_slack, $lead))}]
+    }
     if {$input_slack > 1e8 || $output_slack > 1e8} {
       continue
     }
@@ -156,6 +167,18 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     set ratio [expr {[register_floor $memory $port fast] / [register_floor $memory $port slow]}]
     set target [expr {[port_clock_arrival $memory $port fast] + $shift * $ratio}]
+    # a read that starts more than the cycle less the access time after the
+    # other port's clock overlaps that port's next access, for which the
+    # macros give no rule, so a read port stays within read_port_skew of it
+    foreach other [memory_ports $memory] {
+      if {$other ne $port} {
+        set limit [expr {[port_clock_arrival $memory $other fast] + $read_port_skew * $ratio}]
+        if {$target > $limit} {
+          utl::info FLW 975 "[$memory getName] port $port: held [format %.3f $read_port_skew] ns after port $other at the slow corner"
+          set target $limit
+        }
+      }
+    }
     remove_port_chain $memory $port [dict get $chains $item]
     utl::info FLW 937 "[$memory getName] port $port: setup [format %.3f $input_slack] ns in, [format %.3f $output_slack] ns out, clock moved [format %.3f $shift] ns"
     dict set chains $item [build_port_chain $memory $port $target b${round}_$index]

@@ -67,6 +67,21 @@ foreach inst [$block getInsts] {
     }
     puts "memory clock $line [llength $times] registers"
   }
+  if {[llength [memory_ports $inst]] == 2} {
+    set arrivals {}
+    foreach port {A B} {
+      set latest -1e9
+      foreach pin [memory_clock_iterms $inst $port] {
+        set arrival [clock_arrival $pin slow]
+        if {$arrival ne ""} {
+          set latest [expr {max($latest, $arrival)}]
+        }
+      }
+      lappend arrivals $latest
+    }
+    puts [format "memory clock %s: port B %.3f ns after port A at the slow corner" [$inst getName] \
+      [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]]
+  }
 }
 puts [format "memory clock lead, least: slow %.3f ns, fast %.3f ns; write ports: slow %.3f ns, fast %.3f ns" \
   [dict get $worst_lead slow] [dict get $worst_lead fast] [dict get $worst_write_lead slow] [dict get $worst_write_lead fast]]
