@@ -366,4 +366,5 @@ route-02, route-03, route-05, eco-01, eco-04, eco-05 and route-08.
        after port A's, and the slack-driven move of port B has no cap.
      - Port B is held within 1.5 ns of port A at the slow corner when its
        clock is moved
-     - ``cts-06``: at most 1.19 ns
+     - ``cts-06``: at most 1.19 ns without the cap; ``cts-07`` runs the
+       cap
