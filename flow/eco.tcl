@@ -52,7 +52,11 @@ global_route -start_incremental
 # -2.151 to -0.829 ns against eco-04); the limit stays out of the
 # constraints written above
 set_max_transition 1.0 [current_design]
-repair_design -verbose
+# the flow's slew and load margins hold here too: without them route-08's
+# ECO left 9 of its own long-wire buffers over their load limit (wire58691,
+# 369 fF against 300) and a sg13g2_buf_1 driving a C memory's data input
+# over the macro's slew limit, once routed
+repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 # a net that the load repair makes has no extraction and would be timed with
 # its pin loads alone (EST-0027): eco-01's worst path ran through such a net,
@@ -67,32 +71,44 @@ proc wire_ff_per_um {loads} {
   if {$loads <= 7} { return 0.253 }
   return 0.278
 }
-set dbu [$block getDbUnitsPerMicron]
-set estimated 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [dict exists $before [$net getName]]} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach pin [$net getITerms] {
-    lassign [$pin getAvgXY] found x y
-    if {$found} {
-      lappend xs $x
-      lappend ys $y
+proc estimate_new_nets {before} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set estimated 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $before [$net getName]]} {
+      continue
     }
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set farads [expr {$length * [wire_ff_per_um [expr {[llength $xs] - 1}]] * 1e-15}]
+    set_load [sta::capacitance_sta_ui $farads] [get_nets [$net getName]]
+    incr estimated
   }
-  if {[llength $xs] < 2} {
-    continue
-  }
-  set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  set farads [expr {$length * [wire_ff_per_um [expr {[llength $xs] - 1}]] * 1e-15}]
-  set_load [sta::capacitance_sta_ui $farads] [get_nets [$net getName]]
-  incr estimated
+  utl::info FLW 982 "timing ECO: $estimated new nets given a wire load"
 }
-utl::info FLW 982 "timing ECO: $estimated new nets given a wire load"
+estimate_new_nets $before
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+# the hold buffers split nets after the load repair, and route-08's worst
+# memory input slews sat behind them (hold56436 into wire58791 into bank 2's
+# C memory A_DIN[18]), so the load repair runs again on the nets they made
+# and hold is mended once more after it
+estimate_new_nets $before
+repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+estimate_new_nets $before
 repair_timing -hold -hold_margin 0.05 -verbose
 # only new and resized cells move in legalization: the rest is locked
 # around it, so that the routes of untouched nets stay
