@@ -303,8 +303,14 @@ route-02, route-03, route-05, eco-01, eco-04, eco-05 and route-08.
        about 8 mm of wire per bit, and the worst slew pin, bank 3's
        S memory ``A_DIN[39]``, is 511 um down its channel. The ECO repairs
        slew before it adds hold buffers.
-     - Not fixed here. The bus and the ECO's order are left as they are
-     - open: ``route-08`` has 13 slew misses at memory data inputs
+     - Holds, traced on route-08's final variant: the worst pin is driven
+       by a placement-repair buffer some 500 um up the east channel, and
+       bank 2's C memory ``A_DIN[18]`` by a margin-free ``sg13g2_buf_1``
+       of the ECO's load repair behind a hold buffer. The ECO's load repair
+       now keeps the flow's margins and runs again after its hold repair.
+       The bus itself is unchanged
+     - open: ``route-08`` final variant has 13 slew misses at memory data
+       inputs; the changed ECO has not run
    * - K5
      - serious
      - Far-sink chains get one buffer every 250 um with no arrival target
