@@ -82,8 +82,7 @@ export POST_DETAIL_PLACE_TCL = flow/hooks/placed_repair.tcl
 # mean insertion delay from 3.18 to 2.36 ns at the slow corner against 100 um
 # (cts-05), and level balancing keeps the branches behind the ready queue's
 # clock gates level with the rest; the arguments replace the flow's own
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 300 -balance_levels
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 300 -balance_levels
 export PRE_CTS_TCL = flow/hooks/clock_prepare.tcl
 export POST_CTS_TCL = flow/hooks/clock_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

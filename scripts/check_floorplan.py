@@ -170,12 +170,16 @@ def main():
     check(intruders == 0, f"{intruders} cells inside a {halo / dbu:g} um macro keep-out")
 
     # clock tree settings
-    # the library's fanout limit of 8 binds the tree, and CTS_ARGS would
-    # replace both settings below
-    cluster_size = settings.get("CTS_CLUSTER_SIZE", "")
-    check(cluster_size.isdigit() and int(cluster_size) <= 8 and settings.get("CTS_BUF_DISTANCE")
-          and "CTS_ARGS" not in settings,
-          f"clock tree clusters of {cluster_size or 'unset'}, buffers every {settings.get('CTS_BUF_DISTANCE', 'unset')} um")
+    # the library's fanout limit of 8 binds the tree; CTS_ARGS replaces the
+    # flow's own tree settings, so clustering and spacing are read from it
+    tree = settings.get("CTS_ARGS", "").split()
+    def tree_value(flag):
+        return tree[tree.index(flag) + 1] if flag in tree[:-1] else ""
+    cluster_size = tree_value("-sink_clustering_size")
+    distance = tree_value("-distance_between_buffers")
+    check("-sink_clustering_enable" in tree and cluster_size.isdigit() and int(cluster_size) <= 8
+          and distance.replace(".", "", 1).isdigit(),
+          f"clock tree clusters of {cluster_size or 'unset'}, buffers every {distance or 'unset'} um")
 
     # pins and layers
     check(settings.get("MAX_ROUTING_LAYER") == "Metal5" and settings.get("MIN_ROUTING_LAYER") in SIGNAL_LAYERS,
