@@ -554,6 +554,30 @@ of three rounds, and chains are built only for the leaves still past the
 threshold. The aim is a register arrival spread of at most 0.40 ns at the slow
 corner on the routed wires, gated registers included.
 
+The insertion delay of the registers after the whole tree step on route-08's
+placement, by estimate (cts-06), is the budget that chip-level balancing and
+the port budgets count from until a routed figure replaces it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Earliest register
+     - Mean
+     - Latest register
+     - Spread
+   * - slow
+     - 2.205 ns
+     - 2.365 ns
+     - 2.719 ns
+     - 0.514 ns
+   * - fast
+     - 1.006 ns
+     - 1.167 ns
+     - 1.421 ns
+     - 0.416 ns
+
 The memory clocks are skewed on purpose. Each port of each memory has its own
 short chain of buffers from a tree net, with its arrival set from the
 registers beside that port. Every chain is first aimed at a lead of 0.5 ns at
