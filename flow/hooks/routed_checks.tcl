@@ -16,6 +16,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 proc routed_repair_round {round} {
   estimate_parasitics -global_routing
+  # the load repair leaves its buffers where it made them, some over the
+  # memories, and their nets can overflow until legalization moves them. The
+  # router's overflow loop then reroutes every net in the overflowed gcells
+  # 30 times and legalizes the whole design, for each such update (45 times
+  # and most of route-08's 4,771 s). Overflow is allowed during the repair and
+  # checked by the incremental route below, whose call clears the setting.
+  grt::set_allow_congestion 1
   repair_design_helper
   global_route -start_incremental
   detailed_placement
