@@ -6,7 +6,7 @@ slow corner and hold at the fast corner, with 5% OCV and 0.26 ns setup uncertain
 clock tree, clocks are ideal. Cell area is standard-cell area without the macros (2.157 mm2). Where a
 cell holds two figures, they are before and after the change that the run decided (groute-01), or
 after the tree and at global route (cts-01), or on route-01's global route and after setup repair
-there (groute-02), or on placement and global-route parasitics (place-07, place-08, place-09, place-10, the variant that reached a global route in each, for place-10 the gap buffers), or after the tree and after routing (route-06), or after the tree and at global route (route-07), or at global route and at sign-off after the timing ECO (route-08, whose tree ended at -1.056 and -228.7; route-08 f is its final variant after the marker stage); groute-03 runs route-08's global route with the hook changed as its record says, and gives the figures at the start of the hook's setup repair (route-08 there: -1.685 and -747.8). views-01 writes the hand-off views of route-08's layout again and reads them back against its flat netlist. eco-01 and eco-03 start from route-05's routed database, eco-02 from eco-01's, and eco-04 and eco-05 from route-06's; their hold is met in the functional mode, with -0.005, -0.009, -0.037 and -0.043 ns left in the shift mode for eco-01, eco-02, eco-04 and eco-05 (eco-03's hold was not read).
+there (groute-02), or on placement and global-route parasitics (place-07, place-08, place-09, place-10, the variant that reached a global route in each, for place-10 the gap buffers), or after the tree and after routing (route-06), or after the tree and at global route (route-07), or at global route and at sign-off after the timing ECO (route-08, whose tree ended at -1.056 and -228.7; route-08 f is its final variant after the marker stage); groute-03 runs route-08's global route with the hook changed as its record says, and gives the figures at the start of the hook's setup repair (route-08 there: -1.685 and -747.8). groute-04 runs the same global route with the hook's steps in scripted sessions and gives the figures at the end of its setup repair and after the hook's last incremental route. views-01 writes the hand-off views of route-08's layout again and reads them back against its flat netlist. eco-01 and eco-03 start from route-05's routed database, eco-02 from eco-01's, and eco-04 and eco-05 from route-06's; their hold is met in the functional mode, with -0.005, -0.009, -0.037 and -0.043 ns left in the shift mode for eco-01, eco-02, eco-04 and eco-05 (eco-03's hold was not read).
 
 ==========  =======  ==============  ===============  ================  ===============  =========  ================  =========
 Run         Commit   Stage reached   WNS (ns)         TNS (ns)          Hold (ns)        Overflow   DRC               Cells mm2
@@ -47,11 +47,12 @@ views-01    4620edd  views           as route-08      as route-08       as route
 route-08 f  241fa3c  sign-off        -0.757           -116.1            met sign-off     n/a        0                 1.509
 cts-05      28d5130  clock tree      probes           probes            not read         not run    n/a               not read
 cts-06      28d5130  clock tree      -0.926           -95.6             +0.050           not run    n/a               about 1.43
+groute-04   9aa948b  global route    -0.680 / -0.713  -69.7 / -94.0     +0.045 groute    0          n/a               not read
 ==========  =======  ==============  ===============  ================  ===============  =========  ================  =========
 
 Records: ``place-01.rst``, ``groute-01.rst``, ``place-02.rst``, ``cts-01.rst``, ``place-03.rst``,
 ``place-04.rst``, ``place-05.rst``, ``cts-02.rst``, ``place-06.rst``, ``cts-03.rst``, ``cts-04.rst``,
-``route-01.rst``, ``groute-02.rst``, ``place-07.rst``, ``route-02.rst``, ``place-08.rst``, ``place-09.rst``, ``antenna-01.rst``, ``route-03.rst``, ``place-10.rst``, ``route-04.rst``, ``logic-01.rst``, ``route-05.rst``, ``route-06.rst``, ``eco-01.rst``, ``eco-02.rst``, ``eco-03.rst``, ``place-11.rst``, ``eco-04.rst``, ``eco-05.rst``, ``route-07.rst``, ``route-08.rst``, ``groute-03.rst``, ``power-01.rst``, the electromigration and IR report of route-08's ECO layout, ``views-01.rst``, the hand-off views read back, and ``cts-05.rst`` and ``cts-06.rst``, the reworked clock tree on route-08's placement. Cell counts by unit and the choice of the ready-queue depth are
+``route-01.rst``, ``groute-02.rst``, ``place-07.rst``, ``route-02.rst``, ``place-08.rst``, ``place-09.rst``, ``antenna-01.rst``, ``route-03.rst``, ``place-10.rst``, ``route-04.rst``, ``logic-01.rst``, ``route-05.rst``, ``route-06.rst``, ``eco-01.rst``, ``eco-02.rst``, ``eco-03.rst``, ``place-11.rst``, ``eco-04.rst``, ``eco-05.rst``, ``route-07.rst``, ``route-08.rst``, ``groute-03.rst``, ``groute-04.rst``, ``power-01.rst``, the electromigration and IR report of route-08's ECO layout, ``views-01.rst``, the hand-off views read back, and ``cts-05.rst`` and ``cts-06.rst``, the reworked clock tree on route-08's placement. Cell counts by unit and the choice of the ready-queue depth are
 in ``cells.rst``, and CI's time with the coverage check in ``ci-01.rst``. The cts-01 run started from the place-02 database, before the RTL timing fixes,
 to bring up the later stages. Its detailed routing reached zero markers and then stopped in the
 antenna repair after it, so no routed database was saved.
