@@ -47,7 +47,7 @@ views-01    4620edd  views           as route-08      as route-08       as route
 route-08 f  241fa3c  sign-off        -0.757           -116.1            met sign-off     n/a        0                 1.509
 cts-05      28d5130  clock tree      probes           probes            not read         not run    n/a               not read
 cts-06      28d5130  clock tree      -0.926           -95.6             +0.050           not run    n/a               about 1.43
-groute-04   9aa948b  global route    -0.680 / -0.713  -69.7 / -94.0     +0.045 groute    0          n/a               not read
+groute-04   78d7683  global route    -0.680 / -0.713  -69.7 / -94.0     +0.045 groute    0          n/a               not read
 ==========  =======  ==============  ===============  ================  ===============  =========  ================  =========
 
 Records: ``place-01.rst``, ``groute-01.rst``, ``place-02.rst``, ``cts-01.rst``, ``place-03.rst``,
