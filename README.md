@@ -27,10 +27,18 @@ Open:
 - The clock tree has been reworked since route-08 (commit 28d5130, `doc/specification.rst`, Clock
   tree): buffers every 300 um with level balancing, leaf and far-sink balance against the median,
   and a chain for each memory port, with the old patch steps removed. On route-08's placement the
-  tree step gives a register spread of 0.514 ns at the slow corner against 1.728 ns, by estimate
-  (cts-06). It has not been routed or signed off yet.
+  tree step gives a register spread of 0.51 ns at the slow corner against 1.728 ns, by estimate
+  (cts-06, cts-07). It has not been routed or signed off yet, and its worst endpoints are now the
+  ready queue's clock gate enables (-1.19 ns after the tree step, cts-07).
 - A `make signoff` from an empty build folder took about 9.5 hours in route-08 on this kind of
-  machine, against the 5 hours that a release rebuild must fit in.
+  machine, against the 5 hours that a release rebuild must fit in. The largest cost, the load
+  repair after global routing (4,771 s), came from the router's overflow loop legalizing the whole
+  design 45 times; since commit 78d7683 the repair runs with overflow allowed and the incremental
+  route after it checks it, 684 s on route-08's tree (groute-04). The same loop reroutes nets with
+  unchanged cells longer after the setup repair, which costs about 0.7 ns at global route; that
+  is not fixed yet.
+- The timing ECO's load repair keeps the flow's margins and runs again after its hold repair since
+  commit 881e012, for the slew and load misses; it has not run.
 
 ## Targets
 
