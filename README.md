@@ -34,9 +34,10 @@ Open:
   machine, against the 5 hours that a release rebuild must fit in. The largest cost, the load
   repair after global routing (4,771 s), came from the router's overflow loop legalizing the whole
   design 45 times; since commit 78d7683 the repair runs with overflow allowed and the incremental
-  route after it checks it, 684 s on route-08's tree (groute-04). The same loop reroutes nets with
-  unchanged cells longer after the setup repair, which costs about 0.7 ns at global route; that
-  is not fixed yet.
+  route after it checks it, 684 s on route-08's tree (groute-04). The same loop reroutes nets whose
+  cells did not change longer after the setup and hold repairs, where the repairs no longer see
+  them (groute-04: `u_xbar.capture[11]` from +0.238 to -0.543 ns; route-08 lost 0.7 ns of worst
+  slack there). That is not fixed yet.
 - The timing ECO's load repair keeps the flow's margins and runs again after its hold repair since
   commit 881e012, for the slew and load misses; it has not run.
 
