@@ -552,7 +552,11 @@ or, behind a clock gate, buffers along its wire. Every chain loads the tree
 above its tap and moves the median later, so the median is taken again in each
 of three rounds, and chains are built only for the leaves still past the
 threshold. The aim is a register arrival spread of at most 0.40 ns at the slow
-corner on the routed wires, gated registers included.
+corner on the routed wires, gated registers included. On global-route
+parasitics the tree of cts-06 reads 1.456 ns, with 98% of the registers within
+0.46 ns: a few leaves inside the east channels lose up to 1.3 ns on their own
+nets, whose global routes detour around the channels' full tracks (groute-05).
+The balance, aimed on placement estimates, does not see this, so it is open.
 
 The insertion delay of the registers after the whole tree step on route-08's
 placement, by estimate (cts-06), is the budget that chip-level balancing and

@@ -28,8 +28,10 @@ Open:
   tree): buffers every 300 um with level balancing, leaf and far-sink balance against the median,
   and a chain for each memory port, with the old patch steps removed. On route-08's placement the
   tree step gives a register spread of 0.51 ns at the slow corner against 1.728 ns, by estimate
-  (cts-06, cts-07). It has not been routed or signed off yet, and its worst endpoints are now the
-  ready queue's clock gate enables (-1.19 ns after the tree step, cts-07).
+  (cts-06, cts-07), but 1.456 ns on global-route parasitics, where a few leaves in the east
+  channels lose up to 1.3 ns on detoured nets (groute-05). It has not been routed or signed off
+  yet, and its worst endpoints are the ready queue's clock gate enables (-1.19 ns after the tree
+  step, cts-07).
 - A `make signoff` from an empty build folder took about 9.5 hours in route-08 on this kind of
   machine, against the 5 hours that a release rebuild must fit in. The largest cost, the load
   repair after global routing (4,771 s), came from the router's overflow loop legalizing the whole
@@ -65,7 +67,7 @@ folder) unless the last column names another run. Records are in `runs/`.
 | Static IR drop per rail | at most 1.6% (2% at 1.25 times) | 0.72% VDD and 0.78% VSS; 10.83 mV and 11.66 mV at 1.25 times against 24 mV | power-01, ce1d2c3 |
 | Electromigration at 1.25 times peak | under half the LEF limits | every supply wire and via passes, the worst a VDD Metal1 rail at 79%; largest tap 28.5 mA | power-01, ce1d2c3 |
 | Clock trunk width | at least twice minimum | 0.4 um rule from the pin to the first branch | route-08, `make clock-trunk` |
-| Register clock arrival spread | at most 0.40 ns at the slow corner, routed | **open**: 1.352 ns slow, 0.657 ns fast on route-08's routed wires; 0.514 ns slow by estimate after the reworked tree step | route-08, cts-06 (2ac221f) |
+| Register clock arrival spread | at most 0.40 ns at the slow corner, routed | **open**: 1.352 ns slow, 0.657 ns fast on route-08's routed wires; the reworked tree 0.514 ns slow by estimate after its tree step and 1.456 ns on global-route parasitics, 98% of the registers within 0.46 ns | route-08, cts-06 (2ac221f), groute-05 |
 | Clock slew and port skew | 150 ps, 0.5 ns window | met | route-08 final, 241fa3c |
 | Scan | full scan, eight chains within one flop | 9,640 scan flops in eight chains of 1,205; shift through all chains passes | route-08, `make scan-chains`, `make scan-shift` |
 | Equivalence, structure, crossings | pass | pass on the final netlist | route-08 final, 241fa3c |
