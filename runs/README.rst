@@ -48,7 +48,7 @@ route-08 f  241fa3c  sign-off        -0.757           -116.1            met sign
 cts-05      28d5130  clock tree      probes           probes            not read         not run    n/a               not read
 cts-06      28d5130  clock tree      -0.926           -95.6             +0.050           not run    n/a               about 1.43
 cts-07      b6ccb4f  clock tree      -1.194           -90.7             +0.050           not run    n/a               about 1.43
-groute-05   b6ccb4f  global route    -2.337 start     -2,901.6 start    -0.706 groute    0          n/a               not read
+groute-05   28d5130  global route    -2.337 start     -2,901.6 start    -0.706 groute    0          n/a               not read
 groute-04   78d7683  global route    -0.680 / -0.713  -69.7 / -94.0     +0.045 groute    0          n/a               not read
 ==========  =======  ==============  ===============  ================  ===============  =========  ================  =========
 
