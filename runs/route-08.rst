@@ -359,3 +359,14 @@ Routing markers, shorts     2                 0
 LVS                         one short         clean
 clk parasitics              complete          complete
 ==========================  ================  ================
+
+With the routing and LVS rows removed (commit 79780b3), a second full sign-off of the final
+variant, ``signoff run signoff/yeovil_tsu.toml -j 6 --record`` in a clean clone of commit 994f992
+over route-08's build folder, ran 66 minutes beside other runs::
+
+    PASS  routing      6 of 6 items passed, 1986 s
+    PASS  lvs          12 of 12 items passed, 2784 s
+    PASS  drc          3 of 3 items passed, 2822 s
+    SIGNOFF OPEN yeovil_tsu (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` is the file that it wrote, committed as it is.

@@ -9,11 +9,11 @@ yeovil_tsu,core_area_um2,6.96778e+06
 yeovil_tsu,die_area_um2,7.69164e+06
 yeovil_tsu,excepted_endpoints,3614
 yeovil_tsu,exceptions,15
-yeovil_tsu,hold_slack_ns,0.005113
+yeovil_tsu,hold_slack_ns,0.005115
 yeovil_tsu,max_delays_ns,28.695
 yeovil_tsu,period_ns,8.695
-yeovil_tsu,power_mw,135.286
-yeovil_tsu,setup_slack_ns,-0.782236
+yeovil_tsu,power_mw,135.287
+yeovil_tsu,setup_slack_ns,-0.75718
 yeovil_tsu,synth_cells,119208
 yeovil_tsu,timed_endpoints,74495
-yeovil_tsu,wire_length_um,8.35881e+06
+yeovil_tsu,wire_length_um,8.3588e+06

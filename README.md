@@ -15,8 +15,10 @@ route-08's final variant: `make signoff` from a clean checkout of commit 95ed6d1
 base layout, its timing ECO on sign-off's extraction, and the marker stage of commit fde9f53, run
 with the views and the full sign-off from a clean clone of commit 241fa3c. That sign-off ended
 SIGNOFF FAIL on the routing and LVS rows of `signoff/pending` alone, under which nothing failed any
-more, and with slack and electrical open. Commit 79780b3 removes those two rows. Every other group
-passes. No sign-off run has been made since with the shorter pending list.
+more, and with slack and electrical open. Commit 79780b3 removes those two rows, and a second
+full sign-off of the same layout with `--record` from a clean clone of commit 994f992 ended
+SIGNOFF OPEN: 27 groups pass, slack and electrical stand in `signoff/pending` with their figures,
+and `runs/signoff.csv` holds the figures it wrote.
 
 Open:
 
