@@ -391,9 +391,9 @@ The block expects the following of the chip around it.
 Open items
 ==========
 
-The block is not signed off. Each item below stands in the sign-off pending
-list with its figure, from route-08's sign-off of the timing ECO's layout,
-unless it names another source.
+The block is not signed off. Setup and slew stand in the sign-off pending list
+with their figures, from the recorded sign-off of route-08's final variant
+(SIGNOFF OPEN, 27 groups passing), unless an item names another source.
 
 .. list-table::
    :header-rows: 1
@@ -402,26 +402,22 @@ unless it names another source.
    * - Item
      - State
    * - Setup
-     - -0.782 ns at the slow corner in the functional and memory-test modes,
-       625 of 21,520 endpoints and -116.5 ns in all, inside the ready queue.
+     - -0.757 ns at the slow corner in the functional and memory-test modes,
+       622 of 21,520 endpoints and -116.1 ns in all, inside the ready queue.
        Hold is met in every mode at every corner. The port timing above will
        move with the fix.
    * - Slew and load
      - 13 memory data inputs over their slew limit (worst 0.764 ns against
        0.595) and 9 outputs over their load limit (worst 369 fF against 300)
        at the slow corner
+   * - Clock tree
+     - The tree is being reworked (the specification's Clock tree section).
+       Its insertion delay and the memory clock leads will change with it, so
+       the figures above are route-08's and do not describe the next layout.
    * - Routing and LVS
-     - One Metal2 short between two nets, left by the timing ECO. The stage
-       that routes such nets again cleared it on its first run but left
-       ``clk`` open, and its mended version has not been run. These views
-       are of the timing ECO's layout, short included.
-   * - Memory clock lead
-     - The 0.35 ns lead of the memory clocks at the fast corner is not kept
-       (least -0.300 ns on global-route parasitics), and input hold is met by
-       repair instead.
-   * - Cell count
-     - The size check allows up to 96,000 cells, and the synthesized netlist
-       has 56,492 logic cells (logic-01).
+     - Clean on route-08's final variant. The views above were written from
+       the timing ECO's layout, one Metal2 short included, before the marker
+       stage removed it.
    * - Views
      - The Liberty views model the functional mode only, and list ``VDD``
        and ``VSS`` as plain input pins. The netlist view leaves out the 533
