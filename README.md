@@ -38,7 +38,7 @@ Open:
   machine, against the 5 hours that a release rebuild must fit in. The largest cost, the load
   repair after global routing (4,771 s), came from the router's overflow loop legalizing the whole
   design 45 times; since commit 78d7683 the repair runs with overflow allowed and the incremental
-  route after it checks it, 684 s on route-08's tree (groute-04). The same loop reroutes nets whose
+  route after it checks it, 684 s on route-08's tree (groute-04); the whole hook took 3,952 s on the reworked tree (groute-06) against route-08's 8,696 s, and gave back 0.1 ns after its setup repair where route-08 gave back 0.7 ns. The same loop reroutes nets whose
   cells did not change longer after the setup and hold repairs, where the repairs no longer see
   them (groute-04: `u_xbar.capture[11]` from +0.238 to -0.543 ns; route-08 lost 0.7 ns of worst
   slack there). That is not fixed yet.
