@@ -274,7 +274,10 @@ route-02, route-03, route-05, eco-01, eco-04, eco-05 and route-08.
        0.09 ns before the rest on average with route-08's settings and
        0.06 ns before with the new ones, by estimate, not the 0.8 ns the
        chains were written for
-     - ``cts-05``, ``cts-06`` (by estimate); the routed check is open
+     - ``cts-05``, ``cts-06`` (by estimate); on global-route parasitics the
+       gated registers came 0.17 ns early (``groute-05``), and the balance
+       at global routing now delays those gates' clock pins
+       (``groute-07``); the routed check is open
    * - K2
      - serious
      - Tree buffers every 100 um give about 1.2 ns of insertion per mm at
@@ -322,7 +325,10 @@ route-02, route-03, route-05, eco-01, eco-04, eco-05 and route-08.
        buffered on its gate's branch. The port-sink step, which moved port
        registers off the old chains, is removed
      - ``cts-05``: 21 far sinks, worst register clock slew 0.271 ns at the
-       slow corner by estimate; ``cts-06``
+       slow corner by estimate; ``cts-06``; on global-route parasitics the
+       spread was 1.456 ns from tree nets routed round the east channels'
+       macros (``groute-05``), 0.641 ns after the balance at global routing
+       (``groute-07``); the 0.40 ns aim on routed wires is open
    * - C1
      - serious
      - A write port's lead of 0.35 ns at the fast corner is about 0.67 ns at

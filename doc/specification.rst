@@ -554,9 +554,28 @@ of three rounds, and chains are built only for the leaves still past the
 threshold. The aim is a register arrival spread of at most 0.40 ns at the slow
 corner on the routed wires, gated registers included. On global-route
 parasitics the tree of cts-06 reads 1.456 ns, with 98% of the registers within
-0.46 ns: a few leaves inside the east channels lose up to 1.3 ns on their own
-nets, whose global routes detour around the channels' full tracks (groute-05).
-The balance, aimed on placement estimates, does not see this, so it is open.
+0.46 ns (groute-05). The tail is a few tree nets that serve leaves in two east
+channels at once: their global routes go round the macros between the
+channels, and ``clknet_7_84__leaf_clk_regs``, 973 um in half perimeter, is
+routed over 2,282 um and delays its far leaves by 0.88 ns. Placement estimates
+do not see such a detour.
+
+The balance therefore runs a second time at global routing, on the routes'
+parasitics, before the hook's repairs (``flow/hooks/routed_checks.tcl``), in
+four rounds, each with its edits routed incrementally. There the gated
+registers come 0.17 ns before the rest. A clock gate whose leaves all come
+early gets its delay buffers at its own clock pin, by its least early leaf, so
+that its enable check gains what its registers are delayed; the other early
+leaves get them beside them, and the late leaves are fed by chains as on the
+placement. On cts-06's routes this put 294 delay buffers at gates' clock pins,
+264 at leaves and 150 in chains for 20 late leaves, 639 cells in all after the
+old chains that it replaced, and gave a register spread of 0.641 ns at the
+slow corner with 98% of the registers within 0.28 ns, and the gates' clock
+pins 0.12 ns later on average (groute-07). With the delays at the leaves
+alone it took 1,084 delay buffers for a spread of 0.584 ns. The late tail left is the
+gated far sinks of the ready queue's final and dispatched flags and a few east
+channel leaves whose chains end later than their estimate, so the 0.40 ns aim
+is still open.
 
 The insertion delay of the registers after the whole tree step on route-08's
 placement, by estimate (cts-06), is the budget that chip-level balancing and

@@ -16,20 +16,46 @@ set ::leaf_chains [dict create]
 set ::leaf_delays [dict create]
 
 proc behind_clock_gate {inst} {
+  expr {[clock_gate_of $inst] ne "NULL"}
+}
+
+# the clock gate above a leaf buffer, or NULL
+proc clock_gate_of {inst} {
   while {1} {
     set net [[$inst findITerm A] getNet]
     if {$net eq "NULL"} {
-      return 0
+      return NULL
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return 0
+      return NULL
     }
     set inst [$driver getInst]
     if {![is_repeater $inst]} {
-      return [string match *lgcp* [[$inst getMaster] getName]]
+      return [expr {[string match *lgcp* [[$inst getMaster] getName]] ? $inst : "NULL"}]
     }
   }
+}
+
+# delay buffers ahead of a clock gate's clock pin
+proc add_gate_delays {gate count label} {
+  set block [ord::get_db_block]
+  set input [$gate findITerm CLK]
+  set driver_net [$input getNet]
+  lassign [$gate getLocation] x y
+  $input disconnect
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set name balance_g${label}_[$gate getId]_$stage
+    set buffer [odb::dbInst_create $block $::buffer_master clkbuf_$name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm X] connect $net
+    set driver_net $net
+  }
+  $input connect $driver_net
 }
 
 # registers by the buffer that drives their clock pin, with the mean arrival
@@ -210,10 +236,61 @@ proc far_sinks {limit} {
   return $found
 }
 
+# the balance runs after the tree on placement estimates, and again at
+# global routing on the routes' parasitics (::balance_stage route), where a
+# tree net that serves two memory channels came 0.88 ns late on a wire
+# routed 2.3 times its half perimeter (groute-06, clknet_7_84__leaf_clk_regs);
+# at global routing each round opens the incremental route before its edits
+# and closes it after legalization
+if {![info exists ::balance_stage]} {
+  set ::balance_stage tree
+}
+
+proc balance_begin {} {
+  if {$::balance_stage eq "route"} {
+    global_route -start_incremental
+  }
+}
+
+proc balance_update {} {
+  global_connect
+  detailed_placement
+  if {$::balance_stage eq "route"} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+  sta::worst_slack_cmd max
+  collect_taps
+}
+
 set block [ord::get_db_block]
 collect_taps
 set groups [leaf_groups]
 set register_count [dict get $groups count]
+
+# at global routing, the delay buffers that the tree stage gave a leaf are
+# found again by name, nearest the leaf first, so that a leaf now late is
+# relieved of them before it gets a chain
+if {$::balance_stage eq "route"} {
+  dict for {name means} [dict get $groups leaves] {
+    set buffers {}
+    set inst [$block findInst $name]
+    while {1} {
+      set net [[$inst findITerm A] getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || ![string match clkbuf_balance_* [[$driver getInst] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+      lappend buffers $inst
+    }
+    if {[llength $buffers]} {
+      dict set ::leaf_delays $name $buffers
+    }
+  }
+}
 
 # far sinks
 # a register that the tree leaves far from every cluster, such as a port
@@ -223,7 +300,11 @@ set register_count [dict get $groups count]
 # the median, unless it sits behind a clock gate
 set far_sink_limit 450.0
 set far_count 0
-foreach pin [far_sinks $far_sink_limit] {
+set far_pins {}
+if {$::balance_stage eq "tree"} {
+  set far_pins [far_sinks $far_sink_limit]
+}
+foreach pin $far_pins {
   if {[pin_behind_clock_gate $pin]} {
     buffer_far_sink $pin $far_count
     incr far_count
@@ -237,20 +318,62 @@ foreach pin [far_sinks $far_sink_limit] {
 }
 utl::info FLW 974 "far clock sinks: $far_count register pins over $far_sink_limit um from their driver given chains"
 if {$far_count} {
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  collect_taps
+  balance_update
   set groups [leaf_groups]
 }
-for {set round 1} {$round <= 3} {incr round} {
+# the routes' balance takes a fourth round, since its third still changed
+# 129 leaves on cts-06's tree (groute-07)
+set rounds [expr {$::balance_stage eq "route" ? 4 : 3}]
+for {set round 1} {$round <= $rounds} {incr round} {
+  # names of the route stage's buffers differ from the tree stage's
+  set label [expr {$::balance_stage eq "route" ? "r$round" : $round}]
+  balance_begin
   set median_slow [dict get $groups median slow]
   set median_fast [dict get $groups median fast]
   set fed 0
   set delayed 0
   set gated_late 0
+  # at global routing, a clock gate whose leaves all come early gets the
+  # delay at its own clock pin, by its least early leaf, so that its enable
+  # check gains what its registers are delayed; its leaves wait for the
+  # next round. On the routes of cts-06 the gated registers came 0.17 ns
+  # before the rest (groute-05), and the worst endpoints after the
+  # repairs were the gates' enables
+  set gate_early [dict create]
+  set gate_leaves [dict create]
+  if {$::balance_stage eq "route"} {
+    dict for {name means} [dict get $groups leaves] {
+      set gate [clock_gate_of [$block findInst $name]]
+      if {$gate eq "NULL"} {
+        continue
+      }
+      set gate_name [$gate getName]
+      dict lappend gate_leaves $gate_name $name
+      set early [expr {$median_slow - [lindex $means 0]}]
+      if {$early <= $balance_tolerance} {
+        set early 0.0
+      }
+      if {![dict exists $gate_early $gate_name] || $early < [dict get $gate_early $gate_name]} {
+        dict set gate_early $gate_name $early
+      }
+    }
+  }
+  set waiting [dict create]
+  set gates_delayed 0
+  dict for {gate_name early} $gate_early {
+    if {$early <= $balance_tolerance} {
+      continue
+    }
+    add_gate_delays [$block findInst $gate_name] [expr {max(1, int(round($early / $::delay_stage)))}] $label
+    incr gates_delayed
+    foreach name [dict get $gate_leaves $gate_name] {
+      dict set waiting $name 1
+    }
+  }
   dict for {name means} [dict get $groups leaves] {
+    if {[dict exists $waiting $name]} {
+      continue
+    }
     lassign $means slow fast
     set offset [expr {$slow - $median_slow}]
     set chained [dict exists $::leaf_chains $name]
@@ -260,7 +383,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set leaf [$block findInst $name]
     set delays [expr {[dict exists $::leaf_delays $name] ? [llength [dict get $::leaf_delays $name]] : 0}]
     if {$offset < 0} {
-      add_leaf_delays $leaf [expr {max(1, int(round(-$offset / $::delay_stage)))}] $round
+      add_leaf_delays $leaf [expr {max(1, int(round(-$offset / $::delay_stage)))}] $label
       incr delayed
     } elseif {$delays} {
       remove_leaf_delays $leaf [expr {max(1, int(round($offset / $::delay_stage)))}]
@@ -269,19 +392,18 @@ for {set round 1} {$round <= 3} {incr round} {
       incr gated_late
     } else {
       set arrival [clock_arrival [$leaf findITerm A] fast]
-      feed_leaf $leaf [expr {$arrival - ($fast - $median_fast)}] $round
+      feed_leaf $leaf [expr {$arrival - ($fast - $median_fast)}] $label
       incr fed
     }
   }
-  utl::info FLW 970 "leaf balance round $round: median [format %.3f $median_slow] ns at the slow corner, $fed late leaves fed anew, $delayed leaves given or relieved of delay buffers, $gated_late late leaves behind clock gates left"
-  if {!$fed && !$delayed} {
+  utl::info FLW 970 "leaf balance round $round: median [format %.3f $median_slow] ns at the slow corner, $fed late leaves fed anew, $delayed leaves given or relieved of delay buffers, $gates_delayed clock gates delayed, $gated_late late leaves behind clock gates left"
+  if {!$fed && !$delayed && !$gates_delayed} {
+    if {$::balance_stage eq "route"} {
+      global_route -end_incremental
+    }
     break
   }
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  collect_taps
+  balance_update
   set groups [leaf_groups]
 }
 if {[dict get $groups count] < $register_count} {

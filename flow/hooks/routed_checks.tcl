@@ -29,6 +29,22 @@ proc routed_repair_round {round} {
   global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design_$round.rpt
 
+  # the tree's leaves balanced again on the global routes' parasitics before
+  # the timing repairs, which then see the clock that routing will give; on
+  # placement estimates the balance missed a few tree nets whose routes detour
+  # around the east channels' macros, and their leaves came up to 1.4 ns late
+  # (groute-05). It follows the load repair, since a load repair after the
+  # balance's incremental routes stopped at once with EST-0104 (groute-07)
+  estimate_parasitics -global_routing
+  sta::worst_slack_cmd max
+  set ::balance_stage route
+  source flow/hooks/clock_chains.tcl
+  source flow/hooks/clock_balance.tcl
+  # the balance's edits leave the estimator in a state that stops the next
+  # repair at once (EST-0104, groute-07); estimating on the placement and
+  # then on the routes again clears it
+  estimate_parasitics -placement
+
   # the incremental route stays closed during the timing repair, as in the
   # stock flow: held open, it stopped route-06's setup repair after 1,370
   # iterations with GRT-0229 (an edge usage of 65,535)
