@@ -51,7 +51,7 @@ cts-07      b6ccb4f  clock tree      -1.194           -90.7             +0.050  
 groute-05   28d5130  global route    -2.337 start     -2,901.6 start    -0.706 groute    0          n/a               not read
 groute-06   78d7683  global route    -0.785 / -0.882  -340.0 / -133.1   +0.047 groute    0          n/a               not read
 groute-04   78d7683  global route    -0.680 / -0.713  -69.7 / -94.0     +0.045 groute    0          n/a               not read
-groute-07   (this)   global route    -0.589 / -0.917  -45.6 / -87.6     -0.019 groute    not read   n/a               not read
+groute-07   1b3ee86  global route    -0.589 / -0.917  -45.6 / -87.6     -0.019 groute    not read   n/a               not read
 ==========  =======  ==============  ===============  ================  ===============  =========  ================  =========
 
 Records: ``place-01.rst``, ``groute-01.rst``, ``place-02.rst``, ``cts-01.rst``, ``place-03.rst``,

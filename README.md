@@ -42,8 +42,16 @@ Open:
   cells did not change longer after the setup and hold repairs, where the repairs no longer see
   them (groute-04: `u_xbar.capture[11]` from +0.238 to -0.543 ns; route-08 lost 0.7 ns of worst
   slack there). That is not fixed yet.
+- On groute-06's global routes, 404 of the 535 failing endpoints launch from four leaves behind
+  tree nets whose routes go round the east channels' macros (one routed 2.3 times its half
+  perimeter, 0.88 ns of wire). Since commit 1b3ee86 the global-route hook balances the leaves again
+  on the routes' parasitics, with delays at clock gates whose leaves all come early: register
+  spread on the routes 0.641 ns against 1.456, setup repair end -0.589 ns against -0.785, after the
+  hook -0.917 ns and -87.6 ns of TNS against -0.882 and -133.1 (groute-07, not routed yet).
 - The timing ECO's load repair keeps the flow's margins and runs again after its hold repair since
-  commit 881e012, for the slew and load misses; it has not run.
+  commit 881e012, for the slew and load misses; it runs first in route-09, a `make signoff` from a
+  clean checkout of commit 8810c22 into an empty build folder, started for release 1.0 and still
+  running at this commit (its global-route step: -1.292 ns, hold -0.157 ns, spread 1.244 ns).
 
 ## Targets
 
