@@ -51,7 +51,9 @@ Open:
 - The timing ECO's load repair keeps the flow's margins and runs again after its hold repair since
   commit 881e012, for the slew and load misses; it runs first in route-09, a `make signoff` from a
   clean checkout of commit 8810c22 into an empty build folder, started for release 1.0 and still
-  running at this commit (its global-route step: -1.292 ns, hold -0.157 ns, spread 1.244 ns).
+  running at this commit: -1.292 ns, hold -0.158 ns and a register spread of 1.244 ns after its
+  global-route step, and -3.110 ns on sign-off's extraction of its routed base layout before the
+  ECO (route-08 there: -2.629 ns), 4 h 59 min from the start (`runs/route-09.rst`).
 
 ## Targets
 
