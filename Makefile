@@ -26,7 +26,7 @@ endif
 .DELETE_ON_ERROR:
 
 .PHONY: all ci test cases bench bench-ci mutants coverage early docs unit-cells signoff \
-	scan-chains scan-shift xcheck scan-cases xcheck-case ci-scan picture \
+	scan-chains scan-shift xcheck scan-cases xcheck-case ci-scan picture tool-race-cases \
 	clock-trunk clock-figures current-density grid-load-map own-cases density-case \
 	power-report views-readback
 
@@ -54,8 +54,21 @@ cases:
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
 
+# signoff 1.6d's mutants check can fail to start a bench run with 'Text
+# file busy' (it starts each run's limit script while its other threads start
+# processes); when that race is the only thing that stopped the run, the
+# mutants check runs once more, and its verdict is CI's
 bench-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench-ci
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench-ci \
+	  || { python3 scripts/tool_race.py build/signoff/bench-ci/report.json \
+	       && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants-again; }
+
+# the race gate must refuse a report with a real miss beside or instead of
+# the race, and take one with the race alone
+tool-race-cases:
+	python3 scripts/tool_race.py tests/cases/tool_race/race.json
+	python3 scripts/tool_race.py tests/cases/tool_race/mutants_missed.json; test $$? -eq 1
+	python3 scripts/tool_race.py tests/cases/tool_race/race_and_coverage.json; test $$? -eq 1
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
@@ -199,7 +212,7 @@ test: ci
 
 # .ci/run starts one make for each half, side by side, since a make -j here
 # would reach the flow's own make and race on its targets
-CI_BENCH = docs check-floorplan-case scan-cases xcheck-case own-cases xcheck bench-ci
+CI_BENCH = docs check-floorplan-case scan-cases xcheck-case own-cases tool-race-cases xcheck bench-ci
 CI_PLACED = early ci-scan
 
 ci: $(CI_BENCH) $(CI_PLACED)

@@ -93,6 +93,12 @@ together with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Ve
 Verilog, KLayout's Python module (`$PYTHON_EXE`) and the IHP SG13G2 kit in `$PDK_ROOT`. `.ci/run`
 installs docutils from PyPI where it is missing.
 
+Known fault of the tool, not worked round in the design: signoff 1.6d's mutants check can fail to
+start a bench run with 'Text file busy', since it starts each run's limit script while its other
+threads start processes (seen once in CI, in the unmutated runs). When that is the only thing that
+stopped CI's bench set, `make bench-ci` runs the mutants check once more and takes its verdict
+(`scripts/tool_race.py`, which refuses its committed cases with a real miss).
+
 | Command | What it does |
 |---|---|
 | `make test` | the CI set: the documents render, the floorplan, scan and reset checkers refuse their bad cases, the four-state reset check on the RTL, lock, design, bench, coverage and mutants through `signoff`, the flow through placement with its checks in every mode and the scan chains, and `signoff run --early` on the placed database; `.ci/run` runs the bench half and the placement half side by side (ci-01: 29 minutes on four processors) |
