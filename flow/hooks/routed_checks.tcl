@@ -23,6 +23,19 @@ proc routed_repair_round {round} {
   # and most of route-08's 4,771 s). Overflow is allowed during the repair and
   # checked by the incremental route below, whose call clears the setting.
   grt::set_allow_congestion 1
+  # a gate with no stronger size that drives a long net passes the Liberty
+  # slew limit and still costs the worst paths 2 ns once routed: route-09's
+  # worst path on sign-off's extraction ran through a sg13g2_nand4_1 into
+  # 140 fF (2.00 ns) and a sg13g2_a221oi_1 into 108 fF (1.82 ns), whose nets
+  # the global routes had estimated at 79 and 101 fF. Sign-off extracts nets
+  # of over 100 fF at a median 1.25 times the global routes' estimate (1.11
+  # from 50 to 100 fF), so the load repair here holds every net to the
+  # 1.0 ns that the timing ECO applies, less the flow's slew margin (3,606
+  # pins over 0.8 ns on route-09's global routes); the limit goes on into
+  # the base stages' saved constraints from 5_1_grt.sdc on, which only the
+  # flow's own reports read, while the timing ECO, the views and sign-off's
+  # modes read the committed constraints
+  set_max_transition 1.0 [current_design]
   repair_design_helper
   global_route -start_incremental
   detailed_placement
