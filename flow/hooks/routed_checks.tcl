@@ -14,7 +14,10 @@
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-proc routed_repair_round {round} {
+# the round's number is kept apart from the balance's own loop variable,
+# which the sourced balance sets in this procedure's scope (route-10's log
+# named the round 5)
+proc routed_repair_round {repair_round} {
   estimate_parasitics -global_routing
   # the load repair leaves its buffers where it made them, some over the
   # memories, and their nets can overflow until legalization moves them. The
@@ -40,7 +43,7 @@ proc routed_repair_round {round} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design_$round.rpt
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design_$repair_round.rpt
 
   # the tree's leaves balanced again on the global routes' parasitics before
   # the timing repairs, which then see the clock that routing will give; on
@@ -67,9 +70,9 @@ proc routed_repair_round {round} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing_$round.rpt
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing_$repair_round.rpt
   estimate_parasitics -global_routing
-  puts "routed repair round $round:"
+  puts "routed repair round $repair_round:"
   report_worst_slack -max -digits 3
   report_tns -digits 1
   report_worst_slack -min -digits 3
