@@ -210,12 +210,44 @@ proc buffer_far_sink {pin index} {
 }
 
 # register clock pins further than limit um of wire from their driver
+# whether a clock net hangs from the clk pin, through repeaters and clock
+# gates; the ring domain's tree hangs from its clock mux and is not clk's
+proc fed_from_clk {net} {
+  set clk_net [[[ord::get_db_block] findBTerm clk] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq $clk_net} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[is_repeater $inst]} {
+      set input [$inst findITerm A]
+    } elseif {[string match *lgcp* [[$inst getMaster] getName]]} {
+      set input [$inst findITerm CLK]
+    } else {
+      return 0
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
+# far sinks of clk only: route-09's tree step hung the ring station's reset
+# synchronizer (u_ring.u_station.u_reset_sync.release_stage[1], a ring_clk
+# register far from its leaf) on a chain from clk's tree, which sign-off's
+# equivalence and crossing checks found on the final netlist
 proc far_sinks {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set found {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {[$net getSigType] ne "CLOCK" || ![fed_from_clk $net]} {
       continue
     }
     set driver [$net getFirstOutput]
