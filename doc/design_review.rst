@@ -328,7 +328,11 @@ route-02, route-03, route-05, eco-01, eco-04, eco-05 and route-08.
        slow corner by estimate; ``cts-06``; on global-route parasitics the
        spread was 1.456 ns from tree nets routed round the east channels'
        macros (``groute-05``), 0.641 ns after the balance at global routing
-       (``groute-07``); the 0.40 ns aim on routed wires is open
+       (``groute-07``); the 0.40 ns aim on routed wires is open (0.714 ns in
+       ``route-09``). ``route-09``'s sign-off found that the far-sink step had
+       taken a ring_clk register (the ring station's reset synchronizer) onto
+       a chain from clk's tree (equivalence and crossings failed); since
+       commit 5a2a159 it takes only registers of clk, not yet run
    * - C1
      - serious
      - A write port's lead of 0.35 ns at the fast corner is about 0.67 ns at

@@ -391,9 +391,16 @@ The block expects the following of the chip around it.
 Open items
 ==========
 
-The block is not signed off. Setup and slew stand in the sign-off pending list
-with their figures, from the recorded sign-off of route-08's final variant
-(SIGNOFF OPEN, 27 groups passing), unless an item names another source.
+The block is not signed off. Release 1.0 is route-09's layout (commit
+8810c22); its sign-off failed equivalence and crossings, since its final
+netlist clocks one ring_clk register, ``u_ring.u_station.u_reset_sync.release_stage[1]``,
+from clk's tree (fixed in the flow by commit 5a2a159, not yet rerun), read
+setup at -1.541 ns (639 endpoints) and found 30 slew and 10 load misses at the
+slow corner, and its views' read-back missed the 0.02 ns tolerance at the ring
+input ports (``runs/route-09.rst``). The items below are from the recorded
+sign-off of route-08's final variant (SIGNOFF OPEN, 27 groups passing), unless
+an item names another source, and the figures in the sections above are
+route-08's.
 
 .. list-table::
    :header-rows: 1

@@ -10,55 +10,40 @@ memories in two columns along the west and east edges and all logic between them
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made. The best routed database is
-route-08's final variant: `make signoff` from a clean checkout of commit 95ed6d1 to the routed
-base layout, its timing ECO on sign-off's extraction, and the marker stage of commit fde9f53, run
-with the views and the full sign-off from a clean clone of commit 241fa3c. That sign-off ended
-SIGNOFF FAIL on the routing and LVS rows of `signoff/pending` alone, under which nothing failed any
-more, and with slack and electrical open. Commit 79780b3 removes those two rows, and a second
-full sign-off of the same layout with `--record` from a clean clone of commit 994f992 ended
-SIGNOFF OPEN: 27 groups pass, slack and electrical stand in `signoff/pending` with their figures,
-and `runs/signoff.csv` holds the figures it wrote.
+The design is **not signed off**. Release 1.0 is route-09 (`runs/route-09.rst`): `make signoff`
+from a clean checkout of commit 8810c22 into an empty build folder, whose base stages ran through
+in one session and whose ECO, final variant, views and sign-off ran in the next from the same clone
+and folder. Its sign-off ended with these groups failing or open (the rest that had ended passed,
+gate-level simulation with the memory BIST march included, 24 of 24):
 
-Open:
+- **equiv and crossings fail**: the tree step's far-sink chains hung one ring_clk register, the ring
+  station's reset synchronizer `u_ring.u_station.u_reset_sync.release_stage[1]`, on clk's tree, so
+  the final netlist clocks it from clk. Fixed in the flow by commit 5a2a159 (far-sink chains only for
+  registers of clk); no run has used the fix yet. The release's netlist has this fault.
+- **setup open**: -1.541 ns at the slow corner, 639 of 21,520 endpoints, -160.1 ns in all, functional
+  and memory-test modes (route-08's final variant: -0.757 ns). Hold is met in every mode and corner.
+- **slew and load open**: 30 pins over their slew limit at the slow corner (worst a crossbar memory's
+  `A_BIST_ADDR[3]`, 2.154 ns against 0.595) and 10 over their load limit (worst an ECO long-wire
+  buffer, 519.8 fF against 300).
+- The views' read-back misses its 0.02 ns tolerance on the ring input ports (up to 0.033 ns) at the
+  slow corner and on 13 items at the fast corner.
+- The register clock spread on the routed wires is 0.714 ns at the slow corner against the 0.40 aim.
+- `make signoff` from an empty folder took about 9.5 hours of run time before sign-off, against 5.
+- DRC, LVS, power, IR, mutants and the record check had not ended when this README was written.
 
-- Setup misses by 0.757 ns at the slow corner at 622 endpoints in the ready queue, where registers
-  behind clock gates are clocked up to 0.62 ns before the registers that launch into them.
-- 13 memory data inputs break the macros' slew limit and 9 pins their load limit, on the
-  configuration write bus and behind the ECO's long-wire buffers.
-- The clock tree has been reworked since route-08 (commit 28d5130, `doc/specification.rst`, Clock
-  tree): buffers every 300 um with level balancing, leaf and far-sink balance against the median,
-  and a chain for each memory port, with the old patch steps removed. On route-08's placement the
-  tree step gives a register spread of 0.51 ns at the slow corner against 1.728 ns, by estimate
-  (cts-06, cts-07), but 1.456 ns on global-route parasitics, where a few leaves in the east
-  channels lose up to 1.3 ns on detoured nets (groute-05). It has not been routed or signed off
-  yet, and its worst endpoints are the ready queue's clock gate enables (-1.19 ns after the tree
-  step, cts-07).
-- A `make signoff` from an empty build folder took about 9.5 hours in route-08 on this kind of
-  machine, against the 5 hours that a release rebuild must fit in. The largest cost, the load
-  repair after global routing (4,771 s), came from the router's overflow loop legalizing the whole
-  design 45 times; since commit 78d7683 the repair runs with overflow allowed and the incremental
-  route after it checks it, 684 s on route-08's tree (groute-04); the whole hook took 3,952 s on the reworked tree (groute-06) against route-08's 8,696 s, and gave back 0.1 ns after its setup repair where route-08 gave back 0.7 ns. The same loop reroutes nets whose
-  cells did not change longer after the setup and hold repairs, where the repairs no longer see
-  them (groute-04: `u_xbar.capture[11]` from +0.238 to -0.543 ns; route-08 lost 0.7 ns of worst
-  slack there). That is not fixed yet.
-- On groute-06's global routes, 404 of the 535 failing endpoints launch from four leaves behind
-  tree nets whose routes go round the east channels' macros (one routed 2.3 times its half
-  perimeter, 0.88 ns of wire). Since commit 1b3ee86 the global-route hook balances the leaves again
-  on the routes' parasitics, with delays at clock gates whose leaves all come early: register
-  spread on the routes 0.641 ns against 1.456, setup repair end -0.589 ns against -0.785, after the
-  hook -0.917 ns and -87.6 ns of TNS against -0.882 and -133.1 (groute-07, not routed yet).
-- The timing ECO's load repair keeps the flow's margins and runs again after its hold repair since
-  commit 881e012, for the slew and load misses; it runs first in route-09, a `make signoff` from a
-  clean checkout of commit 8810c22 into an empty build folder, started for release 1.0 and still
-  running at this commit: -1.292 ns, hold -0.158 ns and a register spread of 1.244 ns after its
-  global-route step, and -3.110 ns on sign-off's extraction of its routed base layout before the
-  ECO (route-08 there: -2.629 ns), 4 h 59 min from the start (`runs/route-09.rst`).
+Since the release's commit: commit 1b3ee86 balances the clock leaves again on the global routes
+(register spread on the routes 0.707 ns against 1.244 on route-09's tree, route-10), and commit
+acc49f1 holds every net to 1.0 ns of slew in the load repair after global routing, which ends the
+setup repair there at -0.258 ns against -1.221 (route-11, `runs/route-10.rst`). Neither has been
+through a routed and signed-off run: route-10's routed base layout read -3.690 ns on sign-off's
+extraction (route-09: -3.110), through the same weak gates into long nets that acc49f1 targets,
+and route-11 was in detailed routing's antenna rounds at this commit.
 
 ## Targets
 
-Figures come from route-08's final variant and its sign-off (commit 241fa3c over route-08's build
-folder) unless the last column names another run. Records are in `runs/`.
+Figures come from release 1.0, route-09's final variant and its sign-off (commit 8810c22), where the
+last column names route-09; other rows name the run and commit they come from. Records are in
+`runs/`.
 
 | Target | Requirement | Measured | Run, commit |
 |---|---|---|---|
@@ -67,24 +52,24 @@ folder) unless the last column names another run. Records are in `runs/`.
 | Bench runs on the RTL | all pass | 12 of 12 | `make bench`, 3ba0f67 |
 | Coverage, lines and branches | 90% each | 99.51% and 99.28%, only unreachable defaults left | `make coverage`, 3ba0f67 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; survivors explained in the specification | `make mutants`, 3ba0f67 |
-| clk setup, slow corner, 5% OCV, 0.26 ns | met after routing | **open**: -0.757 ns, 622 of 21,520 endpoints, -116.1 ns in all, functional and memory-test modes | route-08 final, 241fa3c |
-| Hold, every mode and corner | met | met | route-08 final, 241fa3c |
-| Slew and load | Liberty limits | **open**: 13 pins over the slew limit (memory data inputs) and 9 over the load limit, slow corner | route-08 final, 241fa3c |
+| clk setup, slow corner, 5% OCV, 0.26 ns | met after routing | **open**: -1.541 ns, 639 of 21,520 endpoints, -160.1 ns in all, functional and memory-test modes | route-09, 8810c22 |
+| Hold, every mode and corner | met | met | route-09, 8810c22 |
+| Slew and load | Liberty limits | **open**: 30 pins over the slew limit (memory BIST and data inputs) and 10 over the load limit, slow corner | route-09, 8810c22 |
 | Cells | about 32,000 (an estimate) | 56,492 logic cells in the synthesized netlist, buffers and ties aside (size check passes, at most 96,000); 49,369 cells by unit, 8,873 of them in the parked-priority lists; corrected estimate about 56,500 | `runs/cells.rst`, 8207650 |
-| Outline and utilization | 1.6 to 1, 52% | die 3,508.32 by 2,192.40 um (7,691,641 um2, goal at most 7,692,000), core 3,339.36 by 2,086.56 um; 52.61% after the ECO | route-08, `make clock-figures` |
-| Routing | no marker, open or short | none | route-08 final, 241fa3c |
-| DRC and LVS | no error, no waiver | pass; DRC with the kit's main rules, as a release run takes them for a block of over 10,000 cells; memories as black boxes | route-08 final, 241fa3c |
-| Antennas | none | none | route-08 final, 241fa3c |
+| Outline and utilization | 1.6 to 1, 52% | die 3,508.32 by 2,192.40 um (7,691,641 um2, goal at most 7,692,000), core 3,339.36 by 2,086.56 um; 52.55% after the ECO | route-09, `make clock-figures` |
+| Routing | no marker, open or short | sign-off's routing check passes; the marker stage left one Metal2 spacing marker of the router's own checker | route-09, 8810c22 |
+| DRC and LVS | no error, no waiver | route-09: not ended when this was written; route-08: pass, DRC with the kit's main rules, as a release run takes them for a block of over 10,000 cells, memories as black boxes | route-08 final, 241fa3c |
+| Antennas | none | none | route-09, 8810c22 |
 | Power, peak workload | (no limit) | 135.3 mW at the typical corner | route-08 ECO, 819b57f |
 | Static IR drop per rail | at most 1.6% (2% at 1.25 times) | 0.72% VDD and 0.78% VSS; 10.83 mV and 11.66 mV at 1.25 times against 24 mV | power-01, ce1d2c3 |
 | Electromigration at 1.25 times peak | under half the LEF limits | every supply wire and via passes, the worst a VDD Metal1 rail at 79%; largest tap 28.5 mA | power-01, ce1d2c3 |
-| Clock trunk width | at least twice minimum | 0.4 um rule from the pin to the first branch | route-08, `make clock-trunk` |
-| Register clock arrival spread | at most 0.40 ns at the slow corner, routed | **open**: 1.352 ns slow, 0.657 ns fast on route-08's routed wires; the reworked tree 0.514 ns slow by estimate after its tree step and 1.456 ns on global-route parasitics, 98% of the registers within 0.46 ns | route-08, cts-06 (2ac221f), groute-05 |
-| Clock slew and port skew | 150 ps, 0.5 ns window | met | route-08 final, 241fa3c |
-| Scan | full scan, eight chains within one flop | 9,640 scan flops in eight chains of 1,205; shift through all chains passes | route-08, `make scan-chains`, `make scan-shift` |
-| Equivalence, structure, crossings | pass | pass on the final netlist | route-08 final, 241fa3c |
-| Memory BIST on the final netlist | passes | passes (gatesim 24 of 24) | route-08 final, 241fa3c |
-| Hand-off views read back | within tolerance | port timing within 0.014 ns of the flat netlist at the slow corner and 0.003 ns at the fast, against 0.02 | views-01, route-08 ECO views |
+| Clock trunk width | at least twice minimum | 0.4 um rule from the pin to the first branch | route-09, `make clock-trunk` |
+| Register clock arrival spread | at most 0.40 ns at the slow corner, routed | **open**: 0.714 ns slow, 0.344 ns fast on the routed wires | route-09, `make clock-figures` |
+| Clock slew and port skew | 150 ps, 0.5 ns window | met | route-09, 8810c22 |
+| Scan | full scan, eight chains within one flop | 9,640 scan flops in eight chains of 1,205; shift through all chains passes | route-09, `make scan-chains`, `make scan-shift` |
+| Equivalence, structure, crossings | pass | **fail**: equivalence and crossings, one ring_clk register clocked from clk (fixed by 5a2a159, not rerun); structure passes | route-09, 8810c22 |
+| Memory BIST on the final netlist | passes | passes (gatesim 24 of 24) | route-09, 8810c22 |
+| Hand-off views read back | within tolerance | **open**: ring input ports up to 0.033 ns from the flat netlist at the slow corner, 13 items over 0.02 ns at the fast (views-01 on route-08: 0.014 and 0.003 ns) | route-09, `make views-readback` |
 
 ## Use
 
