@@ -392,7 +392,7 @@ Open items
 ==========
 
 The block is not signed off. Release 1.0 is route-09's layout (commit
-8810c22); its sign-off failed equivalence and crossings, since its final
+8810c22); its sign-off failed equivalence, RTL and crossings, since its final
 netlist clocks one ring_clk register, ``u_ring.u_station.u_reset_sync.release_stage[1]``,
 from clk's tree (fixed in the flow by commit 5a2a159, not yet rerun), read
 setup at -1.541 ns (639 endpoints) and found 30 slew and 10 load misses at the

@@ -97,11 +97,21 @@ marker left.
 Sign-off
 --------
 
-``signoff run signoff/yeovil_tsu.toml -j 8`` from ``make signoff``, on the final variant. The groups
-that had ended when this record was written::
+``signoff run signoff/yeovil_tsu.toml -j 8`` from ``make signoff``, on the final variant, 20:25 to
+21:29 (3,832 s to its last group)::
+
+    SIGNOFF FAIL yeovil_tsu (not signed off): 24 passed; failed: equiv, rtl, crossings, record;
+    open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
     PASS  lock, design, size, structure, bench, placement, antenna, coverage, grid, parasitics,
-          corners, exceptions, constrained, clocks, sdc, macros, gatesim (24 of 24)
+          corners, exceptions, constrained, clocks, sdc, macros, gatesim (24 of 24), routing,
+          power, ir, drc (3 of 3), mutants, lvs (12 of 12, the kit's memories as black boxes), goals
+    FAIL  rtl          3 of 6 items passed
+            fail clocks: 1 of 9582 registers' clocks and edges differ from the RTL:
+            u_ring.u_station.u_reset_sync.release_stage[1]; 3,370 registers' next states and 57
+            macro inputs undecided, with differences elsewhere
+    FAIL  record       18 of 20 items passed (setup_slack_ns -1.5413 against route-08's recorded
+            -0.75718, excepted_endpoints 3,728 against 3,614)
     FAIL  crossings    9 of 12 items passed
     FAIL  equiv        5 of 6 items passed
             fail clocks: 1 of 9640 registers' clocks and edges differ from the synthesised netlist:
@@ -118,12 +128,13 @@ that had ended when this record was written::
 Hold is met in every mode and corner (func slow +1.380 ns and fast +0.439 ns at the first group of
 each report; shift fast +0.083 ns).
 
-The equivalence and crossing failures are one fault of the flow: the tree step's far-sink chains
+The equivalence, RTL and crossing failures are one fault of the flow: the tree step's far-sink chains
 (``flow/hooks/clock_balance.tcl``) took every clock net's far registers, and hung the ring station's
 reset synchronizer ``release_stage[1]``, a ring_clk register far from its leaf, on a chain from
 clk's tree (``clknet_chain_far_4_5``, seen in ``4_1_cts.odb`` and every later stage; the other 88
-ring-domain registers keep their tree). Sign-off's equivalence check finds its clock changed and
-the crossing check two unlisted clk to ring_clk crossings from it. Commit 5a2a159 gives far-sink
+ring-domain registers keep their tree). Sign-off's equivalence and RTL checks find its clock
+changed and the crossing check two unlisted clk to ring_clk crossings from it. The record check
+fails because the figures moved from the recorded ones; this run was not made with ``--record``. Commit 5a2a159 gives far-sink
 chains only to registers whose clock net hangs from clk; no run has used it yet. route-10 and
 route-11, which took route-09's tree, carry the same fault.
 

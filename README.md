@@ -13,10 +13,11 @@ memories in two columns along the west and east edges and all logic between them
 The design is **not signed off**. Release 1.0 is route-09 (`runs/route-09.rst`): `make signoff`
 from a clean checkout of commit 8810c22 into an empty build folder, whose base stages ran through
 in one session and whose ECO, final variant, views and sign-off ran in the next from the same clone
-and folder. Its sign-off ended with these groups failing or open (the rest that had ended passed,
-gate-level simulation with the memory BIST march included, 24 of 24):
+and folder. Its sign-off ended SIGNOFF FAIL: 24 groups passed (DRC, LVS with the kit's memories as
+black boxes, routing, antennas, IR, mutants, and gate-level simulation with the memory BIST march,
+24 of 24, among them), and these failed or stayed open:
 
-- **equiv and crossings fail**: the tree step's far-sink chains hung one ring_clk register, the ring
+- **equiv, rtl and crossings fail**: the tree step's far-sink chains hung one ring_clk register, the ring
   station's reset synchronizer `u_ring.u_station.u_reset_sync.release_stage[1]`, on clk's tree, so
   the final netlist clocks it from clk. Fixed in the flow by commit 5a2a159 (far-sink chains only for
   registers of clk); no run has used the fix yet. The release's netlist has this fault.
@@ -29,7 +30,8 @@ gate-level simulation with the memory BIST march included, 24 of 24):
   slow corner and on 13 items at the fast corner.
 - The register clock spread on the routed wires is 0.714 ns at the slow corner against the 0.40 aim.
 - `make signoff` from an empty folder took about 9.5 hours of run time before sign-off, against 5.
-- DRC, LVS, power, IR, mutants and the record check had not ended when this README was written.
+- The record check fails, since its figures moved from route-08's recorded ones; the run was not
+  made with `--record`.
 
 Since the release's commit: commit 1b3ee86 balances the clock leaves again on the global routes
 (register spread on the routes 0.707 ns against 1.244 on route-09's tree, route-10), and commit
@@ -58,7 +60,7 @@ last column names route-09; other rows name the run and commit they come from. R
 | Cells | about 32,000 (an estimate) | 56,492 logic cells in the synthesized netlist, buffers and ties aside (size check passes, at most 96,000); 49,369 cells by unit, 8,873 of them in the parked-priority lists; corrected estimate about 56,500 | `runs/cells.rst`, 8207650 |
 | Outline and utilization | 1.6 to 1, 52% | die 3,508.32 by 2,192.40 um (7,691,641 um2, goal at most 7,692,000), core 3,339.36 by 2,086.56 um; 52.55% after the ECO | route-09, `make clock-figures` |
 | Routing | no marker, open or short | sign-off's routing check passes; the marker stage left one Metal2 spacing marker of the router's own checker | route-09, 8810c22 |
-| DRC and LVS | no error, no waiver | route-09: not ended when this was written; route-08: pass, DRC with the kit's main rules, as a release run takes them for a block of over 10,000 cells, memories as black boxes | route-08 final, 241fa3c |
+| DRC and LVS | no error, no waiver | pass; DRC with the kit's main rules, as a release run takes them for a block of over 10,000 cells; memories as black boxes | route-09, 8810c22 |
 | Antennas | none | none | route-09, 8810c22 |
 | Power, peak workload | (no limit) | 135.3 mW at the typical corner | route-08 ECO, 819b57f |
 | Static IR drop per rail | at most 1.6% (2% at 1.25 times) | 0.72% VDD and 0.78% VSS; 10.83 mV and 11.66 mV at 1.25 times against 24 mV | power-01, ce1d2c3 |
@@ -67,7 +69,7 @@ last column names route-09; other rows name the run and commit they come from. R
 | Register clock arrival spread | at most 0.40 ns at the slow corner, routed | **open**: 0.714 ns slow, 0.344 ns fast on the routed wires | route-09, `make clock-figures` |
 | Clock slew and port skew | 150 ps, 0.5 ns window | met | route-09, 8810c22 |
 | Scan | full scan, eight chains within one flop | 9,640 scan flops in eight chains of 1,205; shift through all chains passes | route-09, `make scan-chains`, `make scan-shift` |
-| Equivalence, structure, crossings | pass | **fail**: equivalence and crossings, one ring_clk register clocked from clk (fixed by 5a2a159, not rerun); structure passes | route-09, 8810c22 |
+| Equivalence, structure, crossings | pass | **fail**: equivalence, RTL and crossings, one ring_clk register clocked from clk (fixed by 5a2a159, not rerun); structure passes | route-09, 8810c22 |
 | Memory BIST on the final netlist | passes | passes (gatesim 24 of 24) | route-09, 8810c22 |
 | Hand-off views read back | within tolerance | **open**: ring input ports up to 0.033 ns from the flat netlist at the slow corner, 13 items over 0.02 ns at the fast (views-01 on route-08: 0.014 and 0.003 ns) | route-09, `make views-readback` |
 
