@@ -209,6 +209,7 @@ module tsu_bank
   logic                  arrival_pop;
   logic [INDEX_W-1:0]    arrival_index;
   logic                  arrival_room;
+  logic                  arrival_waiting;
   logic                  descriptor_read_valid;
   logic [INDEX_W-1:0]    descriptor_read_index;
   logic                  descriptor_access_pop;
@@ -240,6 +241,7 @@ module tsu_bank
     .arrival_pop        (arrival_pop),
     .arrival_index      (arrival_index),
     .arrival_room       (arrival_room),
+    .arrival_waiting    (arrival_waiting),
     .read_valid         (descriptor_read_valid),
     .read_index         (descriptor_read_index),
     .access_pop         (descriptor_access_pop),
@@ -283,6 +285,7 @@ module tsu_bank
   assign arrival_valid = pop_take | (inject_valid & inject_ready);
   assign arrival_pop = pop_take;
   assign arrival_index = pop_take ? pop_index : inject_index;
+  assign arrival_waiting = (pop_valid & ~pop_take) | (inject_valid & ~inject_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin

@@ -17,6 +17,7 @@ module tsu_bank_ready
   input  logic                  arrival_pop,
   input  logic [INDEX_W-1:0]    arrival_index,
   output logic                  arrival_room,
+  input  logic                  arrival_waiting,
 
   output logic                  read_valid,
   output logic [INDEX_W-1:0]    read_index,
@@ -103,7 +104,9 @@ module tsu_bank_ready
   assign store_zero = count_zero & ~(bypass & ~arrival_valid);
 
   // each counter stage may still produce a ready task, so it keeps a wait entry
-  // reserved until its zero test is done.
+  // reserved until its zero test is done. No decrement is taken while a pop
+  // or injection waits for room, so that it goes before every count that
+  // reaches zero after it.
   assign load = 4'(wait_count) + 4'(count_access_valid) + 4'(count_decode_valid) + 4'(decrement_ready);
   assign arrival_room = load < 4'(WAIT_DEPTH);
   assign wait_bound = wait_count + 3'(count_decode_valid) + 3'(arrival_valid) - 3'(issue_waiting);
@@ -135,7 +138,8 @@ module tsu_bank_ready
       wait_tail <= wait_tail + 2'(store_arrival) + 2'(store_zero);
       wait_head <= wait_head + 2'(issue_waiting);
       wait_count <= wait_count + 3'(store_arrival) + 3'(store_zero) - 3'(issue_waiting);
-      decrement_ready <= (4'(wait_bound) + 4'(count_access_valid) + 4'(decrement_ready)) < 4'(WAIT_DEPTH);
+      decrement_ready <= ((4'(wait_bound) + 4'(count_access_valid) + 4'(decrement_ready)) < 4'(WAIT_DEPTH))
+                         & ~arrival_waiting;
     end
   end
 

@@ -687,12 +687,15 @@ module tsu_ready_queue
     .idle           (parked_idle)
   );
 
-  // pops: one freed entry reserved per pop
+  // pops: one freed entry reserved per pop; a task parked at this edge
+  // counts as parked already
+  logic parked_now;
   logic reserve;
   logic release_reserve;
 
-  assign reserve = finish & parked_any;
-  assign release_reserve = (pops_owed != '0) & !(|pop_valid) & !parked_any & !hold_claim;
+  assign parked_now = parked_any | park_push;
+  assign reserve = finish & parked_now;
+  assign release_reserve = (pops_owed != '0) & !(|pop_valid) & !parked_now & !hold_claim;
 
   // entry accounting
   logic [2:0] filled;
@@ -701,7 +704,7 @@ module tsu_ready_queue
 
   assign filled = 3'(take_entry[0]) + 3'(take_entry[1]);
   assign free_taken = granted + 3'(take_free[0]) + 3'(take_free[1]) + 3'(hold_take);
-  assign free_returned = 2'(finish & !parked_any) + 2'(release_reserve);
+  assign free_returned = 2'(finish & !parked_now) + 2'(release_reserve);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin

@@ -82,6 +82,7 @@ module tsu_registers
   logic                execute;
   logic                finish;
   logic                finish_error;
+  logic                request_dropped;
 
   // command captured from the ring station
   logic                write;
@@ -246,8 +247,9 @@ module tsu_registers
 
   // A command still waiting when rst_n ends is answered with the error flag
   // and not executed, since the registers it may depend on were reset. A
-  // command whose request has gone when it finishes, after a ring reset or a
-  // time-out in the station, completes without a reply.
+  // command whose request has fallen at any time since it was taken, after a
+  // ring reset or a time-out in the station, completes without a reply, and a
+  // new request that has risen meanwhile is taken as a command of its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= SETTLE;
@@ -284,7 +286,7 @@ module tsu_registers
 
         MEMORY,
         INJECT: begin
-          if (finish && request_sync) begin
+          if (finish && request_sync && !request_dropped) begin
             acknowledge <= 1'b1;
             state <= REPLY;
           end else if (finish) begin
@@ -303,6 +305,17 @@ module tsu_registers
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // set once the request falls during a memory command or an injection
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_dropped <= 1'b0;
+    end else if (state == MEMORY || state == INJECT) begin
+      request_dropped <= request_dropped | ~request_sync;
+    end else begin
+      request_dropped <= 1'b0;
     end
   end
 
