@@ -204,9 +204,20 @@ docs:
 unit-cells:
 	python3 scripts/unit_cells.py
 
-# every sign-off run is given its own folder, because a run empties it
+# the sign-off command, then the project's own checks on the same layout:
+# scan chains and shift on the final netlist, the four-state reset check,
+# the clock trunk, utilization and clock figures, the supply report at 1.25
+# times peak current with each tap's load, and the views read back; each
+# one runs whatever the others gave, and the target fails when any failed
+OWN_SIGNOFF = scan-chains scan-shift xcheck clock-trunk clock-figures power-report grid-load-map views-readback
+
 signoff: views
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(OWN_SIGNOFF); do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	done; \
+	exit $$status
 
 test: ci
 

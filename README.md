@@ -26,6 +26,8 @@ black boxes, routing, antennas, IR, mutants, and gate-level simulation with the 
 - **slew and load open**: 30 pins over their slew limit at the slow corner (worst a crossbar memory's
   `A_BIST_ADDR[3]`, 2.154 ns against 0.595) and 10 over their load limit (worst an ECO long-wire
   buffer, 519.8 fF against 300).
+- Electromigration and the IR report at 1.25 times have not been checked on the released layout
+  (`make power-report` and `make grid-load-map` were not run on route-09).
 - The views' read-back misses its 0.02 ns tolerance on the ring input ports (up to 0.033 ns) at the
   slow corner and on 13 items at the fast corner.
 - The register clock spread on the routed wires is 0.714 ns at the slow corner against the 0.40 aim.
@@ -63,8 +65,8 @@ last column names route-09; other rows name the run and commit they come from. R
 | DRC and LVS | no error, no waiver | pass; DRC with the kit's main rules, as a release run takes them for a block of over 10,000 cells; memories as black boxes | route-09, 8810c22 |
 | Antennas | none | none | route-09, 8810c22 |
 | Power, peak workload | (no limit) | 135.3 mW at the typical corner | route-08 ECO, 819b57f |
-| Static IR drop per rail | at most 1.6% (2% at 1.25 times) | 0.72% VDD and 0.78% VSS; 10.83 mV and 11.66 mV at 1.25 times against 24 mV | power-01, ce1d2c3 |
-| Electromigration at 1.25 times peak | under half the LEF limits | every supply wire and via passes, the worst a VDD Metal1 rail at 79%; largest tap 28.5 mA | power-01, ce1d2c3 |
+| Static IR drop per rail | at most 1.6% (2% at 1.25 times) | sign-off's IR check passes; **not checked** at 1.25 times on the released layout (`make power-report` not run on route-09) | route-09, 8810c22 |
+| Electromigration at 1.25 times peak | under half the LEF limits | **not checked** on the released layout (`make power-report` and `make grid-load-map` not run on route-09); sign-off's IR check reads drop, not current density | route-09, 8810c22 |
 | Clock trunk width | at least twice minimum | 0.4 um rule from the pin to the first branch | route-09, `make clock-trunk` |
 | Register clock arrival spread | at most 0.40 ns at the slow corner, routed | **open**: 0.714 ns slow, 0.344 ns fast on the routed wires | route-09, `make clock-figures` |
 | Clock slew and port skew | 150 ps, 0.5 ns window | met | route-09, 8810c22 |
@@ -92,7 +94,7 @@ stopped CI's bench set, `make bench-ci` runs the mutants check once more and tak
 | `make bench` | every testbench run on the RTL through `signoff` |
 | `make place` | synthesis, floorplan, power grid, placement with scan stitching and setup repair, in `build/flow` |
 | `make cts`, `make route`, `make finish`, `make eco`, `make views` | clock tree with its leaf and far-sink balance and a clock chain for each memory port, timing repair and shift-mode hold repair, routing, GDS, the timing ECO on sign-off's extraction of the routed database (flow variant `eco`), the nets of the router's leftover markers routed again (flow variant `final`, which sign-off and the own checks read), and the hand-off views in `build/views` (GDS, LEF, netlist, Liberty and SPEF at each corner, SDC of each mode) |
-| `make signoff` | the hand-off views, then every sign-off check (outside CI); after a change that moves the main figures, `signoff run signoff/yeovil_tsu.toml --record` writes them to `runs/signoff.csv`, which is committed as the tool writes it |
+| `make signoff` | the hand-off views, then every sign-off check, then every own check below on the same layout (scan chains and shift, four-state reset, clock trunk and figures, supply report and tap loads, views read-back); it fails when the command or any own check fails (outside CI); after a change that moves the main figures, `signoff run signoff/yeovil_tsu.toml --record` writes them to `runs/signoff.csv`, which is committed as the tool writes it |
 | `make scan-chains`, `make scan-shift` | chain structure and balance, and a shift simulation through all eight chains, on the final netlist |
 | `make xcheck` | four-state simulation (Icarus) showing no control output unknown after reset |
 | `make clock-trunk`, `make clock-figures` | the clk trunk's width from the pin to the first branch, and utilization, skew and insertion delay per corner, on the final database |
