@@ -121,11 +121,15 @@ Route-08's sign-off measured 0.72% on VDD and 0.78% on VSS inside the block.
 Clocks
 ======
 
-``clk`` runs at 115 MHz (8.695 ns) and ``ring_clk`` at 20 MHz (50 ns). The two
-are asynchronous and the block synchronizes everything that crosses between
-them. Both clocks must run whenever either reset is asserted. In scan shift
-(``test_mode`` 1) the block clocks every flop, including the ring station, from
-``clk`` at 20 MHz, and ``ring_clk`` is not used.
+``clk`` runs at up to 115 MHz (8.695 ns) and ``ring_clk`` at up to 20 MHz
+(50 ns). Any pair of frequencies within these is allowed in which ``clk`` is at
+least a fifth of ``ring_clk``, because below about a seventh a memory command
+reaches the ring's time-out. The response edges of a ring access then follow
+from the actual ``clk`` edges. The two are asynchronous and the block synchronizes
+everything that crosses between them. Both clocks must run whenever either
+reset is asserted. In scan shift (``test_mode`` 1) the block clocks every flop,
+including the ring station, from ``clk`` at 20 MHz, and ``ring_clk`` is not
+used.
 
 The chip balances the clocks that launch and capture the block's port signals
 against the block's insertion delay, which route-08 measured as follows:
@@ -322,9 +326,9 @@ the data, most significant byte first.
        for IDLE and the march begins.
    * - 2
      - 0x00 0x00 0x08, any data
-     - Read STATUS until BIST_DONE (bit 3) is set. The march takes at least
-       5,120 ``clk`` cycles (44.5 us), and BIST_BUSY (bit 2) is high while it
-       runs.
+     - Read STATUS until BIST_BUSY (bit 2) is 0. Once the block is idle the
+       march takes 44.6 us at 115 MHz (the interface specification's Memory
+       BIST section).
    * - 3
      - 0x00 0x00 0x08, then 0x00 0x00 0x10
      - BIST_PASS (STATUS bit 4) is 1 when every memory passed. ``BIST_FAIL``

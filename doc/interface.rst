@@ -172,7 +172,8 @@ are separated by at least one cycle with it low.
      - Unchanged
    * - 3 to 6
      - Write data, [31:24] first and [7:0] last
-     - Read data for a read, write data unchanged for a write
+     - Read data for a read, write data unchanged for a write, meaningless
+       when the error flag is set
    * - 7
      - Tag, any value
      - Unchanged
@@ -191,10 +192,13 @@ refused for its opcode is sent from edge 2, so ``ring_out_valid`` is high from
 that edge to edge 9. A register access crosses into the ``clk`` domain and
 back through a four-phase request and acknowledge on levels. The station
 raises its request at edge 2, and the ``clk`` side raises the acknowledge at
-the fourth ``clk`` edge after that, so at 115 MHz and 20 MHz the response is
-sent from edge 6. A memory command adds four ``clk`` cycles (three for S), and
-an ``INJECT`` waits until the task's bank takes the task. The station raises no
-new request until the acknowledge of the previous one has fallen.
+the fourth ``clk`` edge after that. The response is sent from the fourth
+``ring_clk`` edge after the acknowledge rises, so at 115 MHz and 20 MHz from
+edge 6, and at other frequencies as the actual ``clk`` edges fall. A memory
+command adds four ``clk`` cycles (three for S), and an ``INJECT`` waits until
+the task's bank takes the task. A refused memory command is answered with
+register timing. The station raises no new request until the acknowledge of
+the previous one has fallen.
 
 A request that has no acknowledge 64 ``ring_clk`` cycles after the station
 decided to execute it is sent back with the error flag set, from edge 66. This
@@ -314,8 +318,9 @@ alone.
      - 0
      - [10:0] task made ready as if its dependency count had reached zero
 
-Bits not listed read as 0. Memory kinds are D = 0, S = 1, C = 2 and I = 3. An
-address outside the table, including one with bits [1:0] set, is unknown.
+Bits not listed read as 0 and are ignored when written. Memory kinds are D = 0,
+S = 1, C = 2 and I = 3. An address outside the table, including one with bits
+[1:0] set, is unknown.
 
 STATUS
 ------
@@ -476,12 +481,15 @@ The scheduler is either running or halted.
        and skid registers are offered until they transfer.
    * - Operations in the pipeline
      - Proceed
-     - Complete, including insertions and parking. No pop starts.
+     - Complete, including insertions, parking and every list whose task has
+       completed, which is read to its end. No pop starts.
    * - Memory commands
      - Refused
      - Accepted while IDLE is high and BIST_BUSY is low, refused otherwise
    * - ``INJECT``
-     - Accepted. The reply returns when the task's bank takes it.
+     - Accepted. The reply returns when the task's bank takes it. The bank
+       takes the task before its descriptor is read, so a double-bit error in
+       that read halts the scheduler after a normal reply.
      - Refused
 
 A completion is judged in the cycle after its transfer edge, by the state of
@@ -511,7 +519,8 @@ STOP while halted has no effect. BIST_START while BIST_BUSY is high is refused.
 A completion from a core whose load count is zero sets UNDERFLOW, records the
 first such core and is discarded, whether the scheduler runs or not. While
 running, a completion for a task whose I is already 0 decrements the core's
-load and changes nothing else.
+load and changes nothing else, except that its I and D words are checked as in
+Memory errors, so a corrected I word is written back and counted.
 
 Memory BIST
 -----------
@@ -521,10 +530,11 @@ BIST_DONE, BIST_PASS and ``BIST_FAIL`` and runs March C- on all sixteen
 memories at once through their BIST ports, with an idle cycle before and after
 the BIST enables change. The elements are up(w0), up(r0,w1), up(r1,w0),
 down(r0,w1), down(r1,w0) and up(r0) over indices 0 to 511, with data background
-0 meaning all zeros. The march takes at least 5,120 ``clk`` cycles. Afterwards
-every word is zero and the scheduler stays halted, so the graph must be
-reloaded. ``rst_n`` during the march stops it and leaves the memories partly
-written.
+0 meaning all zeros. BIST_DONE is set exactly 5,124 ``clk`` cycles after the
+march clears it, which is ten operations on each of the 512 words and two
+cycles each to enter and leave the march. Afterwards every word is zero and the
+scheduler stays halted, so the graph must be reloaded. ``rst_n`` during the
+march stops it and leaves the memories partly written.
 
 With INVERT_EXPECTED set, every comparator expects the inverted data, so a
 working block ends with ``BIST_FAIL`` at 0xFFFF and BIST_PASS at 0.
@@ -535,15 +545,18 @@ Scheduling rules
 - A completion decrements its task's instance count in I. When the count
   reaches zero, every task in the task's list (the successor count of slots
   from the first slot) gets one dependency decrement.
-- A decrement of a dependency count that is already 0 changes nothing. When a
-  count reaches zero the task is ready. Its descriptor is read and it enters
-  the ready queue.
+- A decrement of a dependency count that is already 0 changes nothing, except
+  that its word is checked as in Memory errors, so a corrected word is written
+  back and counted. When a count reaches zero the task is ready. Its
+  descriptor is read and it enters the ready queue.
 - The queue issues one instance per cycle, lowest priority value first,
   oldest insertion first among equals. Instances 0 to n-1 of a task go out in
   order, and its entry frees after the last.
 - An instance goes to the core with the lowest load count when it is taken,
   the lowest core number among equals. A core at 3 takes nothing, and with
-  every core at 3 the queue waits.
+  every core at 3 the queue waits. A core at 3 takes its next instance at the
+  earliest at the second edge after the transfer edge of the completion that
+  frees it.
 - A core's load count increments at the edge at which an instance for it is
   taken from the queue, and decrements at the edge after the transfer edge of
   a completion naming it.
@@ -573,9 +586,11 @@ by the first of these that applies:
 
 Steps 3 and 4 wait while the parking path is full.
 While the hold register is occupied, the other tasks of its port wait in their
-banks. There is one list of parked tasks for each priority value. A parked
-task's I word holds the ID of the next task in its list, or its own ID if it is
-the last.
+banks until the held task has left, and in the cycle in which it leaves the
+register takes the other port's task, so with banks 0, 1 and 2 waiting together
+they enter it in the order 0, 2, 1. There is one list of parked tasks for each
+priority value. A parked task's I word holds the ID of the next task in its
+list, or its own ID if it is the last.
 
 While any list holds a task, every entry freed by a last instance is reserved
 for a pop. One pop is in flight at a time. It takes the list of the lowest
@@ -641,9 +656,10 @@ Meeting requests
      - The pop or injection reads its descriptor first
    * - Lists of several banks waiting for the successor reader
      - Taken round robin over the banks
-   * - Lanes of one group for one bank
-     - Delivered one per cycle, lower lane first. The next group starts when
-       every lane of this one is delivered.
+   * - Successors of one group (four consecutive slots of the list) for one
+       bank
+     - Delivered one per cycle in list order. The next group starts when
+       every successor of this one is delivered.
    * - Two insertions in one cycle on different ports
      - Both inserted. Among equal priorities the port 0 task (bank 0 or 1)
        goes first.
@@ -725,7 +741,9 @@ their own clock, which must run.
    * - Ring accesses in progress
      - A command that meets the reset comes back with the error flag, unless
        its acknowledge had already reached the station. A memory write may or
-       may not have been done.
+       may not have been done. If ``rst_n`` ends first, the acknowledge rises
+       at the third rising ``clk`` edge after ``rst_n`` rises, and the error
+       reply follows as for a register access.
      - A command not yet taken by the ``clk`` side is dropped. One already
        taken completes without a reply.
    * - First access after release
@@ -735,7 +753,9 @@ their own clock, which must run.
        because every load is 0.
      - Input is taken from the fourth rising ``ring_clk`` edge after
        ``ring_rst_n`` rises. A frame begun earlier, such as one in the first
-       cycle after release, is dropped without a reply and is sent again.
+       cycle after release, is dropped without a reply and is sent again. A
+       frame sent while the ``clk`` side still finishes a command taken before
+       the reset waits for it and can time out.
 
 A command that completed without a reply may have acted, so after a ring reset
 the host reads ``MEM_ADDR`` back before continuing a burst and checks the queue

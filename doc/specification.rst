@@ -211,10 +211,10 @@ slots a cycle. Each group of four lanes is aligned and routed to the banks in
 the cycle after its capture, from the raw words, while the words' parity and
 syndrome are checked in parallel. A group whose words are clean is delivered in
 that cycle. A group with a single-bit error is held back, corrected and
-delivered one cycle later from the group buffer. Two lanes of one group for one bank are
-delivered one a cycle, lower lane first, and the remaining lanes wait in a
-three-entry group buffer. The next group is routed only when every lane of the
-current one is delivered. A bank's ``decrement_ready`` comes from a register
+delivered one cycle later from the group buffer. Two lanes of one group for
+one bank are delivered one a cycle in list order, and the remaining lanes wait
+in a three-entry group buffer. The next group is routed only when every lane of
+the current one is delivered. A bank's ``decrement_ready`` comes from a register
 and keeps a wait entry for every count still in its pipeline, since each may
 produce a ready task.
 
