@@ -753,7 +753,11 @@ scheduling rules and is run by name (``+test=NAME``).
      - Tasks made ready together behind full cores leaving in priority and
        insertion order, credits, displacement and parking with every core at
        three, the queue depth read when full, and heavy traffic with parking,
-       a 60-cycle dispatch stall and random ``dsp_ready``
+       a 60-cycle dispatch stall and random ``dsp_ready``. A task displaced
+       or parked at, before or after the edge at which another entry issues
+       its last instance leaves the queue full once nothing is in flight, and
+       an ``INJECT`` is answered by edge 32 while a list of 96 successors
+       makes counts of its bank reach zero
    * - ``park_order``
      - 144 tasks of three priority values parked behind a full queue,
        returning lowest priority value first
@@ -788,7 +792,10 @@ scheduling rules and is run by name (``+test=NAME``).
    * - ``reset_ring``
      - ``ring_rst_n`` in the middle of an incoming frame while scheduling
        goes on, a frame begun in the first cycle after release, and
-       ``ring_rst_n`` while a status read is crossing
+       ``ring_rst_n`` while a status read is crossing. An ``INJECT`` that
+       waits for its bank meets the station's time-out or ``ring_rst_n``, and
+       the next write of ``MEM_ADDR`` and read of ID are each done and
+       answered for themselves
    * - ``mbist``
      - March C- started under traffic, passing, then failing in every memory
        with the expected data inverted, and the graph reloaded and run to the
@@ -801,8 +808,9 @@ of 256 successor words all carry single-bit errors there, which gives about
 
 Every run passes on the RTL. The ``workload`` run measures 1,000 completions
 and 1,000 dispatches per thousand cycles, and the ``latency`` run 14 cycles at
-most. The runs have not yet been made on a netlist, so the march has not yet
-been shown on the final netlist.
+most. Sign-off's gate-level check ran every run, the march among them, on the
+synthesized and final netlists of release 1.0 (route-09), which predate the
+current RTL, and every run passed there.
 
 Sign-off is ``signoff run signoff/yeovil_tsu.toml`` with the locked limits. The
 project's own scripts measure utilization, skew and insertion delay, current
@@ -843,6 +851,15 @@ a port or a register, so no test can catch them.
        the decode stage forwards so the raw word is ignored, or finds the
        write-back dropped by a double-bit error. It then reads the same
        damaged word and reports the same error.
+
+Two terms of the ready path have no run that fails without them. A pop of a
+parked task that waits in its bank behind a stream of decrements is not
+reached, because the parking path's push stage holds pops back while a list
+streams into a full queue. A parked task pushed at the edge of a last instance
+also counts in the release of reserved entries (``release_reserve`` in
+``tsu_ready_queue``), and a revert of that term alone passes every run. By
+reading, a held task claims the reserved entry whenever nothing is parked,
+which would make the term unobservable, but this is not proven.
 
 The lines and branches that the runs do not reach are all unreachable:
 

@@ -45,6 +45,13 @@ OP_STEP = 0x28
 OP_RELEASE_TASK = 0x29
 OP_FLOOD = 0x2A
 OP_FLOOD_END = 0x2B
+OP_FILL_START = 0x2C
+OP_FILL = 0x2D
+OP_FILL_REST = 0x2E
+OP_RELEASE_PAIR = 0x2F
+OP_CHECK_FULL = 0x30
+OP_INJECT_PROMPT = 0x31
+OP_RING_TRIAL = 0x32
 OP_END = 0x3F
 
 # expectation records
@@ -173,6 +180,49 @@ class Script:
             self.outstanding.remove(entry)
             self.model.complete(task, entry[0])
             self.dispatch_all()
+
+    def release_pair(self, first, second, gap):
+        """Completes the held instance of one task, and of another gap cycles later."""
+        self.emit(OP_RELEASE_PAIR, first, (gap << 16) | second)
+        for task in (first, second):
+            entry = next(entry for entry in self.outstanding if entry[1] == task)
+            self.outstanding.remove(entry)
+            self.model.complete(task, entry[0])
+            self.dispatch_all()
+
+    def fill(self, tasks):
+        """Injects tasks until the queue is full at the testbench's probed depth, and keeps the rest
+        for fill_rest, so the model injects them all."""
+        self.emit(OP_FILL_START)
+        for task in tasks:
+            self.emit(OP_FILL, task)
+            self.model.inject(task)
+            self.dispatch_all()
+
+    def fill_rest(self):
+        self.emit(OP_FILL_REST)
+
+    def inject_prompt(self, task, edges):
+        """An injection that must be answered without the error flag by the given ring edge."""
+        self.emit(OP_INJECT_PROMPT, task, edges)
+        self.model.inject(task)
+        self.dispatch_all()
+
+    def ring_trial(self, first, task, busy, cut, read):
+        """Completes the held instance of first, then every held instance of busy, if given, back to
+        back, and injects task meanwhile. A time-out, or ring_rst_n when cut is set, meets the
+        injection, and the next command is a read or a write."""
+        burst = busy is not None
+        self.emit(OP_RING_TRIAL, first, (int(burst) << 43) | ((busy or 0) << 32) | (int(read) << 17) | (int(cut) << 16) | task)
+        held = [entry for entry in self.outstanding if entry[1] == first]
+        if burst:
+            held += [entry for entry in self.outstanding if entry[1] == busy]
+        for entry in held:
+            self.outstanding.remove(entry)
+            self.model.complete(entry[1], entry[0])
+            self.dispatch_all()
+        self.model.inject(task)
+        self.dispatch_all()
 
     def flush(self):
         self.emit(OP_FLUSH)
@@ -698,8 +748,80 @@ def case_full_queue(depth):
     script.emit(OP_DSP_RANDOM, 0, 0)
     script.check_counts(heavy.tasks)
     script.check_words([(KIND_C, task) for task in sorted(heavy.tasks)] + [(KIND_I, task) for task in sorted(heavy.tasks)[::4]])
+
+    # Every core at three and the queue full at the probed depth. Each pair of
+    # completions makes a task ready through the first one's list and frees a
+    # core for the last instance of the best entry, at a gap that moves that
+    # instance across the held task's decision. The task displaces the worst
+    # entry, or in the last pair is parked. However the two meet, the queue
+    # must be full again once nothing is in flight.
+    script.next_phase()
+    edge, pairs, fills = edge_graph()
+    script.load(edge)
+    script.start()
+    script.hold(True)
+    for first, second in pairs:
+        script.inject(first)
+        script.inject(second)
+    script.inject(EDGE_FILLER)
+    script.wait_dispatched(EDGE_FILLER, edge.tasks[EDGE_FILLER].instances)
+    script.inject(EDGE_CHAIN)
+    script.fill(fills)
+    for (first, second), gap in zip(pairs, EDGE_GAPS + (EDGE_PARK_GAP,)):
+        script.release_pair(first, second, gap)
+        script.emit(OP_CHECK_FULL)
+
+    # a task of bank 1 injected while a list of 96 makes bank 1's counts reach zero one after another
+    script.next_phase()
+    first, second = pairs[-1]
+    script.release_pair(first, second, 16)
+    script.inject_prompt(EDGE_INJECTED, 32)
+    script.fill_rest()
+    script.hold(False)
+    script.wait_quiet()
+    script.check_counts(edge.tasks)
     script.end()
     return script
+
+
+EDGE_GAPS = (8, 9, 10, 11, 12)
+EDGE_PARK_GAP = 10
+EDGE_FILLER = 700
+EDGE_CHAIN = 740
+EDGE_PARKED = 750
+EDGE_INJECTED = 905
+
+
+def edge_graph():
+    """Tasks for the full queue's edge cases.
+
+    The first task of each displacing pair names the next task of a chain,
+    whose two instances make it the best entry for the following pair. The
+    parking pair's first task names a task that goes after every fill, and the
+    last pair's first task names 96 tasks of bank 1. The fills are alike, so
+    that loading them needs only the command frame.
+    """
+    graph = Graph()
+    pairs = [(720 + 2 * index, 721 + 2 * index) for index in range(len(EDGE_GAPS) + 2)]
+    graph.add(EDGE_FILLER, priority=0, instances=48 - 2 * len(pairs), kernel=0x0700)
+    for first, second in pairs:
+        graph.add(first, priority=0, kernel=first)
+        graph.add(second, priority=0, kernel=second)
+    chain = list(range(EDGE_CHAIN, EDGE_CHAIN + len(EDGE_GAPS) + 1))
+    for index, task in enumerate(chain):
+        graph.add(task, priority=100 + index, instances=2, kernel=task)
+    fills = bank_tasks(800, 63, (0, 2, 3))
+    for task in fills:
+        graph.add(task, priority=250, kernel=0x0800)
+    graph.add(EDGE_PARKED, priority=251, kernel=EDGE_PARKED)
+    graph.add(EDGE_INJECTED, priority=253, kernel=EDGE_INJECTED)
+    stream = bank_tasks(1537, 96, (1,))
+    for task in stream:
+        graph.add(task, priority=252, kernel=0x0900)
+    for index, successor in enumerate(chain[1:] + [EDGE_PARKED]):
+        graph.link(pairs[index][0], 4096 + index, [successor])
+    graph.link(pairs[-1][0], 4112, stream)
+    return graph, pairs, fills
 
 
 def fanout_graph(seed):
@@ -1273,6 +1395,66 @@ def case_traffic(seed, tasks, roots, latency, steps=1):
     return script
 
 
+def case_reset_ring():
+    """The traffic run with ring_rst_n, then injections into bank 1 while a list makes bank 1's counts
+    reach zero, each met by a time-out or by ring_rst_n and followed by a write of MEM_ADDR or a read
+    of ID. Every core is at three with a task of bank 3 and the queue is full. In the first two
+    trials the list's tasks displace entries of bank 3 while that task's completions come back to
+    back, which keeps bank 3's I port from the parking path, so bank 1's ready path backs up and the
+    injection waits."""
+    script = case_traffic(22, 48, 24, 200, steps=2)
+    script.records.pop()
+    used = set()
+    for phase, op, key, value in script.records:
+        if op == OP_WRITE and key >> 11 == KIND_D:
+            used.add(key & 0x7FF)
+    free = [task for task in range(1024, 2048) if task not in used]
+
+    def take(bank):
+        task = next(task for task in free if task % 4 == bank)
+        free.remove(task)
+        return task
+
+    graph = Graph()
+    busy = take(3)
+    graph.add(busy, priority=1, instances=300, kernel=0x0300)
+    trials = []
+    slot = 6000
+    for cut, read, stalled in ((True, False, True), (False, True, True), (False, False, False), (True, True, False)):
+        first = take(0)
+        graph.add(first, priority=0, kernel=first)
+        task = take(1)
+        graph.add(task, priority=5, kernel=task)
+        stream = [take(1) for _ in range(12 if stalled else 32 if cut else 16)]
+        for successor in stream:
+            graph.add(successor, priority=100 if stalled else 250, kernel=0x0250)
+        graph.link(first, slot, stream)
+        slot += len(stream)
+        trials.append((first, task, busy if stalled else None, cut, read))
+    fills = [take(3) for _ in range(64)]
+    for task in fills:
+        graph.add(task, priority=200, kernel=0x0200)
+    script.next_phase()
+    script.load(graph)
+    script.start()
+    script.hold(True)
+    for trial in trials:
+        script.inject(trial[0])
+    for trial in trials:
+        script.wait_dispatched(trial[0], 1)
+    script.inject(busy)
+    script.wait_dispatched(busy, 48 - len(trials))
+    for task in fills:
+        script.inject(task)
+    for trial in trials:
+        script.ring_trial(*trial)
+    script.hold(False)
+    script.wait_quiet()
+    script.check_counts(graph.tasks)
+    script.end()
+    return script
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -1289,7 +1471,7 @@ def main():
         "random": case_random(),
         "restart": case_restart(),
         "reset_clk": case_traffic(21, 48, 24, 300),
-        "reset_ring": case_traffic(22, 48, 24, 200, steps=2),
+        "reset_ring": case_reset_ring(),
         "mbist": case_traffic(23, 32, 24, 120),
     }
 

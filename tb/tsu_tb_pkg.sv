@@ -80,6 +80,13 @@ package tsu_tb_pkg;
   localparam int OP_RELEASE_TASK = 8'h29;
   localparam int OP_FLOOD = 8'h2A;
   localparam int OP_FLOOD_END = 8'h2B;
+  localparam int OP_FILL_START = 8'h2C;
+  localparam int OP_FILL = 8'h2D;
+  localparam int OP_FILL_REST = 8'h2E;
+  localparam int OP_RELEASE_PAIR = 8'h2F;
+  localparam int OP_CHECK_FULL = 8'h30;
+  localparam int OP_INJECT_PROMPT = 8'h31;
+  localparam int OP_RING_TRIAL = 8'h32;
   localparam int OP_END = 8'h3F;
 
   localparam int EXPECT_WORD = 8'h11;

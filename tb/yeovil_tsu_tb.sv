@@ -146,6 +146,10 @@ module yeovil_tsu_tb;
   bit     ready_forced_low;
   longint reset_cycles;
 
+  // tasks that would overfill the queue, injected later
+  int     fill_count;
+  int     fill_deferred [$];
+
   // order recording
   bit     order_recording;
   int     order_task [$];
@@ -174,6 +178,7 @@ module yeovil_tsu_tb;
   int          receive_count;
   logic [63:0] receive_frame;
   int          receive_frames;
+  longint      receive_first_edge;
   bit          receive_expected;
   bit          receive_tolerant;
   longint      ring_reset_cycles;
@@ -795,6 +800,9 @@ module yeovil_tsu_tb;
           end else begin
             receive_bytes = {receive_bytes[55:0], ring_out_data};
             receive_count++;
+            if (receive_count == 1) begin
+              receive_first_edge = ring_cycle;
+            end
             flood_paused = 0;
             if (receive_count == 8) begin
               receive_frame = receive_bytes;
@@ -838,6 +846,7 @@ module yeovil_tsu_tb;
   logic [31:0] host_value;
   int          host_requests;
   int          host_completed;
+  longint      host_last_edge;
 
   initial begin
     int frames_before;
@@ -871,6 +880,7 @@ module yeovil_tsu_tb;
         ring_in_data = host_frame[63 - 8 * index -: 8];
       end
       @(negedge ring_clk);
+      host_last_edge = ring_cycle;
       ring_in_valid = 1'b0;
       ring_in_data = $urandom;
       host_received = 0;
@@ -1171,6 +1181,56 @@ module yeovil_tsu_tb;
     write_register(REG_INJECT, task_id, refused);
   endtask
 
+  // ring edge from which a response was sent, counted from the request's last byte
+  function automatic int reply_edge();
+    return int'(receive_first_edge - host_last_edge) - 1;
+  endfunction
+
+  task automatic inject_prompt(int task_id, int limit);
+    logic [63:0] frame;
+    logic [63:0] reply;
+    bit received;
+    mark_ready(task_id);
+    ring_tag++;
+    frame = frame_of(8'h10, REG_INJECT, task_id, ring_tag);
+    ring_exchange(frame, 2000, received, reply);
+    if (!received) begin
+      fatal($sformatf("no ring response to the INJECT of task %0d", task_id));
+    end else if (reply[63:56] !== 8'h90) begin
+      error($sformatf("INJECT of task %0d came back from edge %0d with header %0h while counts of its bank reached zero",
+                      task_id, reply_edge(), reply[63:56]));
+    end else if (reply_edge() > limit) begin
+      error($sformatf("INJECT of task %0d was answered from edge %0d, later than edge %0d, while counts of its bank reached zero",
+                      task_id, reply_edge(), limit));
+    end else begin
+      $display("INJECT of task %0d answered from edge %0d", task_id, reply_edge());
+    end
+  endtask
+
+  function automatic int occupancy_of(logic [31:0] status);
+    return int'(status[14:8]);
+  endfunction
+
+  // with nothing in flight, every entry of the queue is taken
+  task automatic check_full();
+    logic [31:0] status;
+    int attempts;
+    attempts = 0;
+    do begin
+      if (attempts > 0) begin
+        wait_cycles(8);
+      end
+      read_status(status);
+      attempts++;
+    end while (!status[STATUS_IDLE] && attempts < 200);
+    if (!status[STATUS_IDLE]) begin
+      error($sformatf("the scheduler never went idle with the queue full, STATUS %0h", status));
+    end else if (occupancy_of(status) != depth) begin
+      error($sformatf("STATUS reads IDLE with occupancy %0d of %0d, so an entry stays free while a ready task waits parked (STATUS %0h)",
+                      occupancy_of(status), depth, status));
+    end
+  endtask
+
   // expected results
 
   task automatic check_register(logic [15:0] address, logic [31:0] mask, logic [31:0] value, bit poll);
@@ -1362,6 +1422,34 @@ module yeovil_tsu_tb;
           flood_core = int'(value[35:32]);
           flood_count = int'(value[31:0]);
         end
+        OP_FILL_START: begin
+          check_register(REG_STATUS, 32'h2, 32'h2, 1);
+          read_status(read_value);
+          fill_count = occupancy_of(read_value);
+          fill_deferred.delete();
+        end
+        OP_FILL: begin
+          if (fill_count < depth) begin
+            inject(key);
+            fill_count++;
+          end else begin
+            fill_deferred.push_back(key);
+          end
+        end
+        OP_FILL_REST: begin
+          foreach (fill_deferred[position]) begin
+            inject(fill_deferred[position]);
+          end
+          fill_deferred.delete();
+        end
+        OP_RELEASE_PAIR: begin
+          release_task(key, 1);
+          wait_cycles(int'(value[31:16]));
+          release_task(int'(value[15:0]), 1);
+        end
+        OP_CHECK_FULL: check_full();
+        OP_INJECT_PROMPT: inject_prompt(key, int'(value));
+        OP_RING_TRIAL: ring_trial(key, int'(value[15:0]), value[43] ? int'(value[42:32]) : -1, value[16], value[17]);
         OP_FLOOD_END: begin
           set_deadline(200000, "the completion flood never ended");
           wait (flood_count == 0 && !completion_busy && !completion_pending);
@@ -2037,6 +2125,102 @@ module yeovil_tsu_tb;
     expect_bits("ID after test mode", value, 32'hFFFFFFFF, ID_VALUE);
   endtask
 
+  // An INJECT waits while a list makes counts of its bank reach zero, and
+  // meets a time-out or ring_rst_n. The ring period is chosen so that the
+  // next command's request is still up, not yet timed out, when the INJECT
+  // ends: a fifth of clk's (the largest ratio allowed) for the time-out, and
+  // for ring_rst_n 2.5 times as fast as clk with the burst of completions and
+  // about as fast as clk without it. That command is sent again while it
+  // comes back with the error flag, and the first answer without the flag
+  // must be its own.
+  task automatic ring_trial(int first, int task_id, int busy, bit cut, bit read);
+    logic [63:0] frame;
+    logic [63:0] reply;
+    logic [31:0] value;
+    logic [12:0] address;
+    bit received;
+    int frames_before;
+    int attempts;
+    string cause;
+    cause = cut ? "ring_rst_n" : "time-out";
+    address = cut ? 13'h0A5A : 13'h1650;
+    write_register(REG_MEM_ADDR, 32'h1800);
+    read_status(value);
+    forget_registers();
+    if (!cut) begin
+      ring_period = clk_period / 5.0;
+    end else if (busy >= 0) begin
+      ring_period = clk_period / 2.5;
+    end else begin
+      ring_period = clk_period * 1.15;
+    end
+    @(posedge ring_clk);
+    release_task(first, 1);
+    wait_cycles(4);
+    if (busy >= 0) begin
+      release_task(busy, 1);
+      wait_cycles(20);
+    end
+    wait_cycles(8);
+
+    // the INJECT, cut off once the clk side has taken it
+    mark_ready(task_id);
+    ring_tag++;
+    frame = frame_of(8'h10, REG_INJECT, task_id, ring_tag);
+    frames_before = receive_frames;
+    receive_expected = 1;
+    receive_tolerant = cut;
+    ring_send(frame);
+    if (cut) begin
+      repeat (2) @(posedge ring_clk);
+      repeat (3) @(posedge clk);
+      #(clk_period * 0.2);
+      ring_rst_n = 1'b0;
+      repeat (4) @(posedge ring_clk);
+      #(ring_period * 0.4);
+      ring_rst_n = 1'b1;
+      repeat (4) @(posedge ring_clk);
+    end else begin
+      ring_wait(frames_before, 400, received, reply);
+      if (!received) begin
+        fatal($sformatf("no ring response to the INJECT of task %0d", task_id));
+      end
+      $display("INJECT of task %0d answered from edge %0d with header %0h", task_id, reply_edge(), reply[63:56]);
+    end
+    receive_expected = 0;
+
+    // the next command until it is answered without the error flag
+    attempts = 0;
+    do begin
+      ring_tag++;
+      frame = read ? frame_of(8'h00, REG_ID, 32'h0, ring_tag) : frame_of(8'h10, REG_MEM_ADDR, {19'd0, address}, ring_tag);
+      ring_exchange(frame, 400, received, reply);
+      attempts++;
+    end while (received && reply[62] && attempts < 100);
+    receive_tolerant = 0;
+    ring_period = ring_normal_period;
+    $display("%s after an INJECT that met a %s answered without the error flag at attempt %0d", read ? "read of ID" : "write of MEM_ADDR",
+             cause, attempts);
+    if (!received || reply[62]) begin
+      error($sformatf("%s after an INJECT that met a %s was never answered without the error flag", read ? "read of ID" : "write of MEM_ADDR",
+                      cause));
+    end else if (reply[63:56] !== (read ? 8'h80 : 8'h90) || reply[55:40] !== (read ? REG_ID : REG_MEM_ADDR)
+                 || reply[7:0] !== ring_tag) begin
+      error($sformatf("ring response %0h does not match its request %0h", reply, frame));
+    end else if (read) begin
+      if (reply[39:8] !== ID_VALUE) begin
+        error($sformatf("read of ID after an INJECT that met a %s returned %0h without the error flag, the data of another command",
+                        cause, reply[39:8]));
+      end
+    end else begin
+      read_register(REG_MEM_ADDR, value);
+      if (value[12:0] !== address) begin
+        error($sformatf("write of MEM_ADDR after an INJECT that met a %s was answered without the error flag and not done: MEM_ADDR reads %0h, written %0h",
+                        cause, value, address));
+      end
+    end
+  endtask
+
   // register map, ring framing and refusals
   task automatic register_checks();
     logic [31:0] value;
@@ -2234,6 +2418,9 @@ module yeovil_tsu_tb;
     window_done = 0;
     receive_count = 0;
     receive_frames = 0;
+    receive_first_edge = 0;
+    host_last_edge = 0;
+    fill_count = 0;
     receive_expected = 0;
     receive_tolerant = 0;
     receive_bytes = '0;
