@@ -209,11 +209,13 @@ unit-cells:
 # the clock trunk, utilization and clock figures, the supply report at 1.25
 # times peak current with each tap's load, and the views read back; each
 # one runs whatever the others gave, and the target fails when any failed
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 OWN_SIGNOFF = scan-chains scan-shift xcheck clock-trunk clock-figures power-report grid-load-map views-readback
 
 signoff: views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_SIGNOFF); do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; \
