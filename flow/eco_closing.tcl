@@ -16,7 +16,8 @@
 # - closed: setup, slew and load met and hold met at both corners; the round
 #   writes its status file and changes nothing
 # - else the memory pins over their limits get buffers of their own, the
-#   load, slew, setup and hold repairs run on the extraction, then
+#   load, slew, setup (without new buffers) and hold repairs run on the
+#   extraction, then
 #   hold once more after the load repair's new nets, the changed cells are
 #   legalized and the changed nets routed again; the router's marker stage
 #   follows in the Makefile, and the next round judges the result
@@ -103,7 +104,14 @@ estimate_new_nets $before
 set_max_transition 1.0 [current_design]
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 estimate_new_nets $before
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
+# the setup repair sizes cells, swaps pins, clones gates and takes buffers
+# out, but puts none in: once the round has made no net without wires, the
+# resizer counts the layout as routed and builds the tree of each net that a
+# rebuffer makes from the incremental global route, which can miss loads that
+# later moves gave the net and then stops the round (RSZ-0074); on the
+# other rounds each try to buffer ends in RSZ-0075 (no tree for the net) and
+# the repair only sizes and swaps
+repair_timing -setup -skip_buffering -setup_margin 0.05 -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 estimate_new_nets $before
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
