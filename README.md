@@ -38,6 +38,14 @@ route-13 (`runs/route-13.rst`) is the same layout through the closing rounds of 
 which ended on hold alone: setup -0.132 ns on the same 12 endpoints, 18 memory inputs over their
 slew limit and one memory output over its load limit.
 
+Since commit 9b1ac39 the closing rounds' setup repair puts in no buffers, and a round that the
+resizer stops with RSZ-0074 (a net's global route that misses some of its loads) ends the rounds
+with the layout that it read, its status file saying so, while any other error in a round stops
+the flow. With the rounds of commit fd6c1b4, `make signoff` from a clean checkout of commit ac470fb
+stopped in a round's setup repair with RSZ-0074 on other machines, after the repair had buffered a
+net. The figures here are route-14's, made with those rounds; a sign-off of a layout made with the
+rounds of commit 9b1ac39 is not yet recorded.
+
 No script or patch of an earlier ECO or metal change is kept outside the build: the timing ECO,
 the marker stage and the closing rounds are all stages of `make`.
 
