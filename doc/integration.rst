@@ -408,7 +408,12 @@ commit 8475eb6, the closing rounds of commit fd6c1b4); its sign-off at commit
 c8d1a67 ended SIGNOFF OPEN with 28 groups passing, among them equivalence,
 crossings, slew and load, DRC, LVS, routing, antennas, IR and gate-level
 simulation, and every own check passing (``runs/route-14.rst``). The figures
-in the sections above are route-14's.
+in the sections above are route-14's. The flow has since changed its closing
+rounds (commit 9b1ac39), since those of commit fd6c1b4 stopped with the
+resizer's RSZ-0074 on other machines; no layout made with the changed rounds
+has been signed off yet (``runs/route-15.rst``), and the flow's layouts differ
+slightly from run to run, so a rebuilt block's figures differ from these by
+such amounts.
 
 .. list-table::
    :header-rows: 1

@@ -30,9 +30,9 @@ in `signoff/pending`:
   its own timing, and the clk trunk, routed anew in each round, moves the result by about 0.1 ns.
 
 Also open: the register clock spread on the routed wires is 0.833 ns at the slow corner against the
-0.40 aim, and a rebuild from an empty folder takes about 5 h 2 min of run time to the final GDS
-(route-12 and route-14) against the aim of about 5 hours; the views, sign-off and the own checks
-add about 35 minutes.
+0.40 aim, and a rebuild from an empty folder took about 5 h 2 min of run time to the final GDS in
+route-12 and route-14 against the aim of about 5 hours, with the views, sign-off and the own checks
+about 35 minutes more; route-15's stages ran longer (below).
 
 route-13 (`runs/route-13.rst`) is the same layout through the closing rounds of commit f7f07a8,
 which ended on hold alone: setup -0.132 ns on the same 12 endpoints, 18 memory inputs over their
@@ -43,8 +43,19 @@ resizer stops with RSZ-0074 (a net's global route that misses some of its loads)
 with the layout that it read, its status file saying so, while any other error in a round stops
 the flow. With the rounds of commit fd6c1b4, `make signoff` from a clean checkout of commit ac470fb
 stopped in a round's setup repair with RSZ-0074 on other machines, after the repair had buffered a
-net. The figures here are route-14's, made with those rounds; a sign-off of a layout made with the
-rounds of commit 9b1ac39 is not yet recorded.
+net. The figures here are route-14's, made with those rounds. No sign-off of a layout made with
+the rounds of commit 9b1ac39 is recorded yet: route-15 (`runs/route-15.rst`), `make signoff` from
+an empty folder with them, ran the base layout, the timing ECO, the marker stage, its first closing round with that
+round's marker stage, and its second round's judgement and repairs, both rounds without an
+error, and was stopped there, 5 h 50 min after it began, before its final variant and its sign-off.
+
+route-15 also shows that the flow's layouts are not repeatable from run to run: with the same
+inputs as route-12, its detailed routing on 12 threads ended at 8,208,012 um of wire against
+route-12's 8,207,951 um, and sign-off's extraction of the base read -1.330 ns against -1.250 ns.
+A machine therefore reaches route-14's figures only to within such differences. route-15's stages
+also took longer than route-12's: 4 h 15 min to the marker stage against 3 h 10 min, and 1 h 5 min
+for its first closing round with its marker stage, against route-14's 1 h 52 min for all its
+rounds and the final GDS.
 
 No script or patch of an earlier ECO or metal change is kept outside the build: the timing ECO,
 the marker stage and the closing rounds are all stages of `make`.
@@ -80,7 +91,7 @@ the run and commit they come from. Records are in `runs/`.
 | Equivalence, structure, crossings | pass | pass | route-14, c8d1a67 |
 | Memory BIST on the final netlist | passes | passes (gatesim 24 of 24) | route-14, c8d1a67 |
 | Hand-off views read back | within tolerance | pass, every group within 0.02 ns of the flat netlist at both corners | route-14, `make views-readback` |
-| Rebuild from an empty folder | about 5 hours | about 5 h 2 min to the final GDS, about 5 h 40 min with the views, sign-off and the own checks | route-12 and route-14 |
+| Rebuild from an empty folder | about 5 hours | **open**: about 5 h 2 min to the final GDS and 5 h 40 min with the views, sign-off and the own checks in route-12 and route-14; route-15 took 4 h 15 min to the marker stage and 55 min for its first closing round | route-12, route-14, route-15 |
 
 ## Use
 
