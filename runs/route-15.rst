@@ -7,7 +7,7 @@ the timing ECO and the marker stage (from 00:29). The clone then took commit 9b1
 changes touch none of those stages' inputs (they are the closing rounds' script and recipe, the
 Makefile, the README and a test case), and ``make signoff SIGNOFF_JOBS=12 SIGNOFF_FLAGS=--record``
 went on from the marker stage's layout into the closing rounds; it was stopped in the second
-round, before the final variant, the views, the sign-off command and the own checks. The RTL is
+round's marker stage, before the final variant, the views, the sign-off command and the own checks. The RTL is
 commit 8475eb6's, as in route-12 and route-14.
 
 Run times
@@ -34,7 +34,8 @@ Round 1: judgement, repairs, routing            04:55 to 05:39
 Round 1: marker stage                           05:39 to 05:50
 Round 2: extraction                             05:50 to 06:00
 Round 2: judgement and repairs                  06:00 to 06:04
-Round 2: legalization and routing               from 06:04, stopped about 06:15
+Round 2: legalization and routing               06:04 to 06:12
+Round 2: marker stage                           06:12, stopped at 06:18
 ==============================================  ==================================
 
 From 00:34 to 00:45 the project's CI (`.ci/run` at commit 9b1ac39) ran beside the flow on the
@@ -85,13 +86,14 @@ hold +0.104 and +0.050 ns, and no pin over its slew or load limit (route-14's ro
 +0.083 / +0.050, 1 and 0). No memory pin needed a buffer; the load repair put in 6 buffers and
 resized 9 cells; the setup repair found 94 violating endpoints and ended at its own -0.060 ns (6
 cells resized, 23 pin swaps, no buffer, no error); neither hold repair found a violation at its
-margin. The run was stopped while round 2 legalized and routed its changes.
+margin. 79 nets were routed again, with no marker and no antenna violation left. The marker
+stage after it found 7 markers on ``clk``, and the run was stopped while it routed them.
 
 What this run does not show
 ---------------------------
 
-- No final variant, views, sign-off or own check: the run was stopped in round 2, 5 h 50 min
-  after it began, and ``runs/signoff.csv`` still holds route-14's sign-off.
+- No final variant, views, sign-off or own check: the run was stopped in round 2's marker stage,
+  5 h 49 min after it began, and ``runs/signoff.csv`` still holds route-14's sign-off.
 - The fallback for a round that stops on RSZ-0074 did not come into play: no round stopped. It is
   exercised only by ``make closing-rounds-case``, with a stand-in for the flow.
 - Neither round here ran its setup repair on a layout with no net left without wires (the case

@@ -46,8 +46,9 @@ stopped in a round's setup repair with RSZ-0074 on other machines, after the rep
 net. The figures here are route-14's, made with those rounds. No sign-off of a layout made with
 the rounds of commit 9b1ac39 is recorded yet: route-15 (`runs/route-15.rst`), `make signoff` from
 an empty folder with them, ran the base layout, the timing ECO, the marker stage, its first closing round with that
-round's marker stage, and its second round's judgement and repairs, both rounds without an
-error, and was stopped there, 5 h 50 min after it began, before its final variant and its sign-off.
+round's marker stage, and its second round's judgement, repairs and routing, both rounds without
+an error, and was stopped in the second round's marker stage, 5 h 49 min after it began, before
+its final variant and its sign-off.
 
 route-15 also shows that the flow's layouts are not repeatable from run to run: with the same
 inputs as route-12, its detailed routing on 12 threads ended at 8,208,012 um of wire against
@@ -91,7 +92,7 @@ the run and commit they come from. Records are in `runs/`.
 | Equivalence, structure, crossings | pass | pass | route-14, c8d1a67 |
 | Memory BIST on the final netlist | passes | passes (gatesim 24 of 24) | route-14, c8d1a67 |
 | Hand-off views read back | within tolerance | pass, every group within 0.02 ns of the flat netlist at both corners | route-14, `make views-readback` |
-| Rebuild from an empty folder | about 5 hours | **open**: about 5 h 2 min to the final GDS and 5 h 40 min with the views, sign-off and the own checks in route-12 and route-14; route-15 took 4 h 15 min to the marker stage and 55 min for its first closing round | route-12, route-14, route-15 |
+| Rebuild from an empty folder | about 5 hours | **open**: about 5 h 2 min to the final GDS and 5 h 40 min with the views, sign-off and the own checks in route-12 and route-14; route-15 took 4 h 15 min to the marker stage and 1 h 5 min for its first closing round with its marker stage | route-12, route-14, route-15 |
 
 ## Use
 
