@@ -194,13 +194,6 @@ own-cases:
 	  test $$? -eq 1
 	grep '^FAIL cmp_valid setup' build/views/case/readback.log
 
-# the closing rounds' recipe with a stand-in for the flow's make and without
-# the extraction (tests/cases/closing_rounds/run.sh): a round that stops on
-# the resizer's RSZ-0074 must end the rounds with the layout that it read and
-# say so, another error in a round must stop the recipe
-closing-rounds-case:
-	tests/cases/closing_rounds/run.sh build/cases/closing
-
 # the layout picture for the README, from the final GDS
 picture:
 	$(PYTHON_EXE) scripts/render_layout.py $(FINAL_RESULTS)/6_final.gds runs/layout.png --width 1200
@@ -232,7 +225,7 @@ test: ci
 
 # .ci/run starts one make for each half, side by side, since a make -j here
 # would reach the flow's own make and race on its targets
-CI_BENCH = docs check-floorplan-case scan-cases xcheck-case own-cases closing-rounds-case tool-race-cases xcheck bench-ci
+CI_BENCH = docs check-floorplan-case scan-cases xcheck-case own-cases tool-race-cases xcheck bench-ci
 CI_PLACED = early ci-scan
 
 ci: $(CI_BENCH) $(CI_PLACED)

@@ -22,6 +22,11 @@
 #   legalized and the changed nets routed again; the router's marker stage
 #   follows in the Makefile, and the next round judges the result
 # the last allowed round only judges
+#
+# every repair of the round times on the extraction that it read: the
+# resizer's parasitics source stays unset, so that no net that the round has
+# not made is estimated again and no step builds a driver's tree from the
+# incremental global route (see repair_timing_extracted below)
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -37,6 +42,32 @@ read_spef -corner fast $::env(CLOSING_PARASITICS)/fast_1p32V_m40C.spef
 
 # the constraints do not change, and the limits set below stay out of them
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# repair_timing sets the resizer's parasitics source to detailed routing
+# whenever no net of the layout is left without wires (design_is_routed),
+# and the source stays so for the rest of the session; with it, each step
+# that builds a driver's tree (the setup repair's rebuffer, the load
+# repair's buffering) builds it from the incremental global route, whose
+# route of a net that an earlier step of the round changed can miss some of
+# its loads, and the resizer then stops (RSZ-0074: found route to 1 pins,
+# expected 2); the rounds therefore run repair_timing with the routed test
+# answering no, which keeps the source unset: nets that the round has not
+# made keep sign-off's extraction, new nets get estimate_new_nets' wire
+# loads, and no tree is ever built from the global route
+# the OpenROAD release that the flow runs must still hold that switch, or
+# this procedure stops the round
+proc repair_timing_extracted {args} {
+  if {[string first {est::set_parasitics_src "detailed_routing"} [info body repair_timing]] < 0
+      || [string first {[design_is_routed]} [info body repair_timing]] < 0} {
+    utl::error FLW 979 "closing round: repair_timing no longer sets the parasitics source from design_is_routed"
+  }
+  rename ::design_is_routed ::closing_design_is_routed
+  proc ::design_is_routed {args} { return 0 }
+  set code [catch {repair_timing {*}$args} result options]
+  rename ::design_is_routed {}
+  rename ::closing_design_is_routed ::design_is_routed
+  return -options $options $result
+}
 
 proc worst_slack {path_delay corner} {
   set paths [find_timing_paths -path_delay $path_delay -corner $corner -group_path_count 1]
@@ -105,18 +136,14 @@ set_max_transition 1.0 [current_design]
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 estimate_new_nets $before
 # the setup repair sizes cells, swaps pins, clones gates and takes buffers
-# out, but puts none in: once the round has made no net without wires, the
-# resizer counts the layout as routed and builds the tree of each net that a
-# rebuffer makes from the incremental global route, which can miss loads that
-# later moves gave the net and then stops the round (RSZ-0074); on the
-# other rounds each try to buffer ends in RSZ-0075 (no tree for the net) and
-# the repair only sizes and swaps
-repair_timing -setup -skip_buffering -setup_margin 0.05 -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# out, but puts none in: with the parasitics source unset the resizer has no
+# tree for a net to rebuffer (RSZ-0075), so each try would only warn
+repair_timing_extracted -setup -skip_buffering -setup_margin 0.05 -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
+repair_timing_extracted -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 estimate_new_nets $before
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 estimate_new_nets $before
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing_extracted -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

@@ -118,37 +118,25 @@ $(MARKERS_ODB): $(ECO_GDS) flow/route_markers.tcl flow/hooks/detail_route_antenn
 # layout is closed, or repairs it, routes the changes and the router's
 # markers again (variants closing_N and closing_N_markers); the fourth
 # round only judges; the final variant, which the views, sign-off and the
-# own checks read, is the layout that the rounds end with
-# a round whose resizer stops on a global route that misses loads
-# (RSZ-0074) changes nothing: the rounds end with the layout that it read,
-# its status file says so, and sign-off judges that layout; any other error
-# stops the flow
+# own checks read, is the layout that the rounds end with; any error in a
+# round stops the flow
 CLOSING_ROUNDS = 4
 CLOSING_INPUT = build/signoff/closing_input
-# the command that extracts each round's layout (make closing-rounds-case
-# runs the recipe without it)
-CLOSING_SIGNOFF = signoff
 
 $(FINAL_GDS): $(MARKERS_ODB) flow/eco_closing.tcl flow/eco_nets.tcl flow/route_markers.tcl \
 	  flow/hooks/detail_route_antennas.tcl flow/parasitics.tcl constraints/func.sdc
 	rm -rf $(VARIANT_RESULTS)/closing_* $(FINAL_RESULTS) $(CLOSING_INPUT)_*
 	source=markers; \
 	for round in $$(seq 1 $(CLOSING_ROUNDS)); do \
-	  $(CLOSING_SIGNOFF) run $(SIGNOFF_CONFIG) -j 2 -D variant=$$source --only parasitics \
+	  signoff run $(SIGNOFF_CONFIG) -j 2 -D variant=$$source --only parasitics \
 	    --out $(CLOSING_INPUT)_$$round || exit 1; \
 	  mkdir -p $(VARIANT_RESULTS)/closing_$$round || exit 1; \
 	  status=$(abspath $(VARIANT_RESULTS))/closing_$$round/status; \
-	  log=$(FLOW_WORK)/logs/ihp-sg13g2/yeovil_tsu/closing_$$round/6_0_closing.log; \
-	  if ! $(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=closing_$$round \
+	  $(ORFS) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=closing_$$round \
 	    CLOSING_SOURCE=$(VARIANT_RESULTS)/$$source CLOSING_PARASITICS=$(CLOSING_INPUT)_$$round/parasitics \
 	    CLOSING_ROUND=$$round CLOSING_ROUNDS=$(CLOSING_ROUNDS) CLOSING_STATUS=$$status \
 	    ECO_SETUP_ITERATIONS=$(ECO_SETUP_ITERATIONS) \
-	    run RUN_SCRIPT=flow/eco_closing.tcl RUN_LOG_NAME_STEM=6_0_closing; then \
-	    grep -q '^\[ERROR RSZ-0074\]' $$log || exit 1; \
-	    echo "stopped $(VARIANT_RESULTS)/$$source (round $$round: RSZ-0074, $$log)" > $$status; \
-	    echo "closing rounds: round $$round stopped in the resizer (RSZ-0074); the layout of $$source ends the rounds"; \
-	    break; \
-	  fi; \
+	    run RUN_SCRIPT=flow/eco_closing.tcl RUN_LOG_NAME_STEM=6_0_closing || exit 1; \
 	  if test -s $$status; then cat $$status; break; fi; \
 	  test -s $(VARIANT_RESULTS)/closing_$$round/6_1_fill.odb || exit 1; \
 	  cp $(VARIANT_RESULTS)/closing_$$round/6_1_fill.odb $(VARIANT_RESULTS)/closing_$$round/6_final.odb || exit 1; \

@@ -109,7 +109,7 @@ stopped CI's bench set, `make bench-ci` runs the mutants check once more and tak
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: the documents render, the floorplan, scan and reset checkers refuse their bad cases, the closing rounds' recipe is run with a stand-in for the flow (`make closing-rounds-case`), the four-state reset check on the RTL, lock, design, bench, coverage and mutants through `signoff`, the flow through placement with its checks in every mode and the scan chains, and `signoff run --early` on the placed database; `.ci/run` runs the bench half and the placement half side by side (ci-01: 29 minutes on four processors) |
+| `make test` | the CI set: the documents render, the floorplan, scan and reset checkers refuse their bad cases, the four-state reset check on the RTL, lock, design, bench, coverage and mutants through `signoff`, the flow through placement with its checks in every mode and the scan chains, and `signoff run --early` on the placed database; `.ci/run` runs the bench half and the placement half side by side (ci-01: 29 minutes on four processors) |
 | `make bench` | every testbench run on the RTL through `signoff` |
 | `make place` | synthesis, floorplan, power grid, placement with scan stitching and setup repair, in `build/flow` |
 | `make cts`, `make route`, `make finish`, `make eco`, `make views` | clock tree with its leaf and far-sink balance and a clock chain for each memory port, timing repair and shift-mode hold repair, routing, GDS, the timing ECO on sign-off's extraction of the routed database (flow variant `eco`), the nets of the router's leftover markers routed again (flow variant `markers`), the closing rounds, which judge and repair the routed layout on sign-off's extraction and give each memory pin over its limit a buffer of its own, until it is closed or after three repairs (variants `closing_N`, then `final`, which sign-off and the own checks read), and the hand-off views in `build/views` (GDS, LEF, netlist, Liberty and SPEF at each corner, SDC of each mode) |
@@ -121,7 +121,6 @@ stopped CI's bench set, `make bench-ci` runs the mutants check once more and tak
 | `make power-report` | the electromigration and IR report at 1.25 times: each rail's drop with its map, current density with the worst segments and vias, and each tap's current, from a sign-off run's output (`SIGNOFF_OUT`, `FINAL_ODB`) into `build/power` (`POWER_OUT`) |
 | `make views-readback` | the LEF and each corner's Liberty read into a fresh OpenROAD session around a top of the block's ports, the LEF's pins, taps and obstructions checked, every pin routed from the top's edge, and each port's timing set beside the flat netlist's with that corner's SPEF (views-01: within 0.014 ns, against 0.02) |
 | `make own-cases` | every own layout check, and the views read-back, on its committed failing case |
-| `make closing-rounds-case` | the closing rounds' recipe with a stand-in for the flow's make (`tests/cases/closing_rounds`): a round that stops on the resizer's RSZ-0074 ends the rounds with the layout it read and says so in its status, any other error in a round stops the flow |
 | `make picture` | the layout picture from the final GDS |
 | `make cases` | regenerates the test inputs in `tests/cases/` from the reference model |
 | `make unit-cells` | cell and flop count of each unit |
