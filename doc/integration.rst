@@ -107,7 +107,7 @@ pitch. The chip's TopMetal2 grid lands on all twelve.
      - 25.7
 
 The positions are the grid settings' (``GRID_TAP_POSITIONS``, taken to the
-nearest strap) and the widths ``GRID_STRAP_WIDTH``. The currents are route-14's
+nearest strap) and the widths ``GRID_STRAP_WIDTH``. The currents are route-16's
 grid load map (``make grid-load-map``) at 1.25 times the heaviest load, 145.4 mA
 a rail (139.6 mW at 1.2 V, so 116.3 mA at the load itself). The largest, 29.8 mA
 at the north tap at 0.85, needs 4.0 um of TopMetal1 and 43 TopVia1 cuts under
@@ -133,7 +133,7 @@ including the ring station, from ``clk`` at 20 MHz, and ``ring_clk`` is not
 used.
 
 The chip balances the clocks that launch and capture the block's port signals
-against the block's insertion delay, which route-14 measured as follows:
+against the block's insertion delay, which route-16 measured as follows:
 
 .. list-table::
    :header-rows: 1
@@ -160,8 +160,8 @@ against the block's insertion delay, which route-14 measured as follows:
      - 0.351
      - 0.282, 0.328
 
-The register range is ``make clock-figures`` in route-14's record, the mean
-arrival is that of the port registers in route-14's sign-off (its clock group),
+The register range is ``make clock-figures`` in route-16's record, the mean
+arrival is that of the port registers in route-16's sign-off (its clock group),
 and the Liberty figures are the views' ``min_clock_tree_path`` and
 ``max_clock_tree_path``, the smaller and the larger of rise and fall, which
 include the memories' clock pins.
@@ -173,7 +173,7 @@ The Liberty views model the functional mode. Each is written at one corner in
 a session of its own, from that corner's SPEF, without derating, uncertainty,
 drivers or loads, so the chip applies its own. The table gives the worst
 figure of each group with the clock ideal at the block's clock pins, in ns
-(route-14, ``make views-readback``). Setup is the latest input arrival after the
+(route-16, ``make views-readback``). Setup is the latest input arrival after the
 clock edge at the pin, and hold the earliest input change after it.
 
 .. list-table::
@@ -213,7 +213,7 @@ clock edge at the pin, and hold the earliest input change after it.
 
 Read back against the block's netlist with the same corner's SPEF, every port
 agreed within 0.017 ns at the slow corner and 0.004 ns at the fast corner, and
-the check holds it to 0.02 ns (route-14). A negative input hold means that the
+the check holds it to 0.02 ns (route-16). A negative input hold means that the
 input may change that long before the clock edge at the pin. Every output is driven from a flop,
 so the single clock-to-output arc of each edge serves hold as well. Bits
 [31:15] of ``cmp_data`` are reserved and reach no register.
@@ -346,14 +346,14 @@ was refused. BIST_START is refused while a march runs. Setting INVERT_EXPECTED i
 comparator fail, so a working block then ends with ``BIST_FAIL`` at 0xFFFF and
 BIST_PASS at 0. Afterwards every word is zero and the scheduler stays halted,
 so the graph is loaded again. ``rst_n`` during the march stops it and leaves
-the memories partly written. The march passed in route-14's gate-level
+the memories partly written. The march passed in route-16's gate-level
 simulation of the final netlist.
 
 Scan
 ====
 
 Every flop is scan-replaced, 9,641 in eight chains, chain 0 of 1,206 and the
-others of 1,205 (route-14, ``make scan-chains``). Chain i runs from
+others of 1,205 (route-16, ``make scan-chains``). Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``. The ring station's 89 flops are the first
 89 of chain 0, so that chain crosses between the ring station's clock tree and
 the ``clk`` tree once.
@@ -377,7 +377,7 @@ the ``clk`` tree once.
      - Held high unless the test targets them
 
 A load takes 1,206 shift cycles, 60.3 us at 20 MHz. A shift simulation through
-all eight chains of the final netlist passed (route-14, ``make scan-shift``).
+all eight chains of the final netlist passed (route-16, ``make scan-shift``).
 The ``shift`` SDC view gives the pins' 20 ns budgets.
 
 Neighbours
@@ -403,17 +403,15 @@ The block expects the following of the chip around it.
 Open items
 ==========
 
-The block is not signed off. Release 1.1 is route-14's layout (the RTL of
-commit 8475eb6, the closing rounds of commit fd6c1b4); its sign-off at commit
-c8d1a67 ended SIGNOFF OPEN with 28 groups passing, among them equivalence,
-crossings, slew and load, DRC, LVS, routing, antennas, IR and gate-level
-simulation, and every own check passing (``runs/route-14.rst``). The figures
-in the sections above are route-14's. The flow has since changed its closing
-rounds (commit 9b1ac39), since those of commit fd6c1b4 stopped with the
-resizer's RSZ-0074 on other machines; no layout made with the changed rounds
-has been signed off yet (``runs/route-15.rst``), and the flow's layouts differ
-slightly from run to run, so a rebuilt block's figures differ from these by
-such amounts.
+The block is not signed off. Its current layout is route-16's: the RTL of
+commit 8475eb6, built by ``make signoff`` from an empty folder at commit
+a8a01a0 (``runs/route-16.rst``). Its sign-off ended SIGNOFF OPEN with 28
+groups passing, among them equivalence, crossings, slew and load, DRC, LVS,
+routing, antennas, IR and gate-level simulation, and every own check passed.
+The figures in the sections above are route-16's. Release 1.1 is route-14's
+layout, whose sign-off gave the same figures. The flow's layouts do not always
+repeat from run to run (``runs/route-15.rst``), so a rebuilt block's figures
+can differ from these by small amounts.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +430,7 @@ such amounts.
        corner, against the 0.40 ns aim. The insertion figures above are the
        ones to balance against.
    * - Routing and LVS
-     - Clean on route-14's final variant, from which the views are written.
+     - Clean on route-16's final variant, from which the views are written.
    * - Views
      - The Liberty views model the functional mode only, and list ``VDD``
        and ``VSS`` as plain input pins. The netlist view leaves out the 533

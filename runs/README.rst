@@ -6,7 +6,7 @@ slow corner and hold at the fast corner, with 5% OCV and 0.26 ns setup uncertain
 clock tree, clocks are ideal. Cell area is standard-cell area without the macros (2.157 mm2). Where a
 cell holds two figures, they are before and after the change that the run decided (groute-01), or
 after the tree and at global route (cts-01), or on route-01's global route and after setup repair
-there (groute-02), or on placement and global-route parasitics (place-07, place-08, place-09, place-10, the variant that reached a global route in each, for place-10 the gap buffers), or after the tree and after routing (route-06), or after the tree and at global route (route-07), or at global route and at sign-off after the timing ECO (route-08, whose tree ended at -1.056 and -228.7; route-08 f is its final variant after the marker stage); groute-03 runs route-08's global route with the hook changed as its record says, and gives the figures at the start of the hook's setup repair (route-08 there: -1.685 and -747.8). groute-04 runs the same global route with the hook's steps in scripted sessions and gives the figures at the end of its setup repair and after the hook's last incremental route. views-01 writes the hand-off views of route-08's layout again and reads them back against its flat netlist. eco-01 and eco-03 start from route-05's routed database, eco-02 from eco-01's, and eco-04 and eco-05 from route-06's; their hold is met in the functional mode, with -0.005, -0.009, -0.037 and -0.043 ns left in the shift mode for eco-01, eco-02, eco-04 and eco-05 (eco-03's hold was not read). route-09 gives the figures at the end of its global-route hook and at sign-off, route-10 at the end of its hook and on sign-off's extraction of its routed base layout, and route-11 at the end of its hook's setup repair and of the hook; route-12 at the end of its global-route hook and at sign-off, groute-08 after the hook's antenna repair and after its second setup pass, route-13 and route-14 at their first closing round's judgement (route-12's layout) and at sign-off, route-15 on sign-off's extraction of its base layout and at its first closing round's judgement.
+there (groute-02), or on placement and global-route parasitics (place-07, place-08, place-09, place-10, the variant that reached a global route in each, for place-10 the gap buffers), or after the tree and after routing (route-06), or after the tree and at global route (route-07), or at global route and at sign-off after the timing ECO (route-08, whose tree ended at -1.056 and -228.7; route-08 f is its final variant after the marker stage); groute-03 runs route-08's global route with the hook changed as its record says, and gives the figures at the start of the hook's setup repair (route-08 there: -1.685 and -747.8). groute-04 runs the same global route with the hook's steps in scripted sessions and gives the figures at the end of its setup repair and after the hook's last incremental route. views-01 writes the hand-off views of route-08's layout again and reads them back against its flat netlist. eco-01 and eco-03 start from route-05's routed database, eco-02 from eco-01's, and eco-04 and eco-05 from route-06's; their hold is met in the functional mode, with -0.005, -0.009, -0.037 and -0.043 ns left in the shift mode for eco-01, eco-02, eco-04 and eco-05 (eco-03's hold was not read). route-09 gives the figures at the end of its global-route hook and at sign-off, route-10 at the end of its hook and on sign-off's extraction of its routed base layout, and route-11 at the end of its hook's setup repair and of the hook; route-12 at the end of its global-route hook and at sign-off, groute-08 after the hook's antenna repair and after its second setup pass, route-13 and route-14 at their first closing round's judgement (route-12's layout) and at sign-off, route-15 on sign-off's extraction of its base layout and at its first closing round's judgement, route-16 at its first closing round's judgement and at sign-off.
 
 ==========  =======  ==============  ===============  ================  ===============  =========  ================  =========
 Run         Commit   Stage reached   WNS (ns)         TNS (ns)          Hold (ns)        Overflow   DRC               Cells mm2
@@ -60,11 +60,12 @@ groute-08   8475eb6  global route    -0.159 / -0.000  -2.2 / 0.0        +0.051 g
 route-13    f7f07a8  sign-off        -0.276 / -0.132  -1.873 / -0.601   +0.032 sign-off  0          0 after markers   1.478
 route-14    fd6c1b4  sign-off        -0.276 / -0.176  -1.873 / -0.688   +0.031 sign-off  0          0 after markers   1.478
 route-15    9b1ac39  closing rounds  -1.330 / -0.214  -256.8 / -4.0     -0.016 sign-off  0          0 after markers   not read
+route-16    a8a01a0  sign-off        -0.276 / -0.176  -1.9 / -0.688     +0.031 sign-off  0          0 after markers   1.478
 ==========  =======  ==============  ===============  ================  ===============  =========  ================  =========
 
 Records: ``place-01.rst``, ``groute-01.rst``, ``place-02.rst``, ``cts-01.rst``, ``place-03.rst``,
 ``place-04.rst``, ``place-05.rst``, ``cts-02.rst``, ``place-06.rst``, ``cts-03.rst``, ``cts-04.rst``,
-``route-01.rst``, ``groute-02.rst``, ``place-07.rst``, ``route-02.rst``, ``place-08.rst``, ``place-09.rst``, ``antenna-01.rst``, ``route-03.rst``, ``place-10.rst``, ``route-04.rst``, ``logic-01.rst``, ``route-05.rst``, ``route-06.rst``, ``eco-01.rst``, ``eco-02.rst``, ``eco-03.rst``, ``place-11.rst``, ``eco-04.rst``, ``eco-05.rst``, ``route-07.rst``, ``route-08.rst``, ``groute-03.rst``, ``groute-04.rst``, ``power-01.rst``, the electromigration and IR report of route-08's ECO layout, ``views-01.rst``, the hand-off views read back, and ``cts-05.rst``, ``cts-06.rst`` and ``cts-07.rst``, the reworked clock tree on route-08's placement, ``groute-05.rst``, that tree on global-route parasitics, ``groute-06.rst``, its global-route step with the changed hook, ``groute-07.rst``, groute-06's worst paths and the leaf balance on global-route parasitics, and ``route-09.rst``, the run of release 1.0, from an empty folder through sign-off, and ``route-10.rst``, route-10 and route-11 from route-09's tree: the routes' balance and the 1.0 ns slew limit at global route (route-10: at global route and on sign-off's extraction of its routed base layout; route-11: at the end of its setup repair and of its global-route hook), ``route-12.rst``, the RTL mends laid out from an empty folder, with groute-08, a second setup pass after the global-route hook's antenna repair, ``route-13.rst``, route-12's layout through the closing rounds on sign-off's extraction, and ``route-14.rst``, the same with the memory-pin buffers and rounds that end only when every target of the judgement is met, the layout of release 1.1, and ``route-15.rst``, the flow of commit 9b1ac39 from an empty folder, stopped in its closing rounds before sign-off. Cell counts by unit and the choice of the ready-queue depth are
+``route-01.rst``, ``groute-02.rst``, ``place-07.rst``, ``route-02.rst``, ``place-08.rst``, ``place-09.rst``, ``antenna-01.rst``, ``route-03.rst``, ``place-10.rst``, ``route-04.rst``, ``logic-01.rst``, ``route-05.rst``, ``route-06.rst``, ``eco-01.rst``, ``eco-02.rst``, ``eco-03.rst``, ``place-11.rst``, ``eco-04.rst``, ``eco-05.rst``, ``route-07.rst``, ``route-08.rst``, ``groute-03.rst``, ``groute-04.rst``, ``power-01.rst``, the electromigration and IR report of route-08's ECO layout, ``views-01.rst``, the hand-off views read back, and ``cts-05.rst``, ``cts-06.rst`` and ``cts-07.rst``, the reworked clock tree on route-08's placement, ``groute-05.rst``, that tree on global-route parasitics, ``groute-06.rst``, its global-route step with the changed hook, ``groute-07.rst``, groute-06's worst paths and the leaf balance on global-route parasitics, and ``route-09.rst``, the run of release 1.0, from an empty folder through sign-off, and ``route-10.rst``, route-10 and route-11 from route-09's tree: the routes' balance and the 1.0 ns slew limit at global route (route-10: at global route and on sign-off's extraction of its routed base layout; route-11: at the end of its setup repair and of its global-route hook), ``route-12.rst``, the RTL mends laid out from an empty folder, with groute-08, a second setup pass after the global-route hook's antenna repair, ``route-13.rst``, route-12's layout through the closing rounds on sign-off's extraction, and ``route-14.rst``, the same with the memory-pin buffers and rounds that end only when every target of the judgement is met, the layout of release 1.1, and ``route-15.rst``, the flow of commit 9b1ac39 from an empty folder, stopped in its closing rounds before sign-off, and ``route-16.rst``, ``make signoff`` from an empty folder at commit a8a01a0 to its end, with its probe of the closing rounds' repairs on a layout with no net left without wires (``route-16-probe.tcl``). Cell counts by unit and the choice of the ready-queue depth are
 in ``cells.rst``, and CI's time with the coverage check in ``ci-01.rst``. The cts-01 run started from the place-02 database, before the RTL timing fixes,
 to bring up the later stages. Its detailed routing reached zero markers and then stopped in the
 antenna repair after it, so no routed database was saved.
